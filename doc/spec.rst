@@ -1,0 +1,507 @@
+SRP selective readout processor: specification
+################################################
+
+The SRP is the digital core of a crystal-calorimeter concentrator chip. It
+keeps the last 128 sample periods of one 8 x 8 crystal tile in eight bank
+SRAMs and reads out only the crystals that trigger clusters ask for. It is one
+flat hard block, ``srp``, in IHP SG13G2, clocked by ``clk_core`` at 117.5 MHz
+(8.51 ns). A sample period is four core cycles (34.04 ns), so the banks hold
+128 x 34.04 ns = 4.36 us of history.
+
+The block follows the decoupled access/execute organization of *HiDISC: A
+Decoupled Architecture for Data-Intensive Applications* (section 3) and of the
+embedded decoupled-architecture study, *Decoupled Architectures for Embedded
+Applications* (section 2). The control side (cluster queue, window expander,
+coverage) turns clusters into read jobs. The access side (address generator)
+walks each job and issues bank reads ahead of the data. The execute side
+(crossbar, packer) turns read data into output words. Queues sit between the
+three, and the only paths that run backwards are the coverage update, which
+closes in one cycle, and registered back-pressure flags.
+
+Normal operation
+================
+
+Samples
+-------
+
+A sample beat carries 224 bits: two 14-bit crystals for each of the eight
+banks. Bank ``b`` holds crystal row ``b`` and takes bits
+``smp_data[28b+27:28b]``, the even column in the low 14 bits. Four beats make
+one sample period. The beat with ``smp_first`` high carries columns 0 and 1
+and gives the period's number on ``smp_time``; the next three valid beats carry
+columns 2 and 3, 4 and 5, 6 and 7. Beat ``k`` of period ``p`` is written to
+word address ``{p[6:0], k[1:0]}`` of every bank on port A.
+
+The block takes its write period from ``smp_time``. A valid beat that arrives
+before the first ``smp_first`` after reset, or after the fourth beat of a
+period, is dropped. ``smp_time`` is read only on the ``smp_first`` beat.
+
+.. table:: SRAM word
+
+   ======== ==========================================================
+   Bits     Content
+   ======== ==========================================================
+   13:0     even-column sample (column ``2k``)
+   27:14    odd-column sample (column ``2k+1``)
+   28       parity of bits 13:0 (the XOR of the 14 bits)
+   29       parity of bits 27:14
+   31:30    zero
+   ======== ==========================================================
+
+A read whose parity does not match flags the data word that carries the
+sample.
+
+Readable window
+---------------
+
+The age of period ``p`` is ``(W - p) mod 128``, where ``W`` is the period
+being written (the ``smp_time`` of the last ``smp_first`` beat). Age 0 is being
+written. Age 127 is rewritten in the next period, so a read that met that
+write on the two ports of one macro would return undefined data.
+
+The *depth* ``D`` is the number of complete, consecutively numbered periods
+written since the core reset. It starts at 0. At each ``smp_first`` beat, ``D``
+becomes ``min(D + 1, 127)`` if the previous period received all four beats and
+the new ``smp_time`` is the previous one plus 1 (mod 128), and 0 otherwise.
+
+A period is *readable* when ``1 <= age <= min(max_age, D)``. ``max_age`` is a
+ring register (``MAX_AGE``), 120 after reset, at most 126. A cluster with
+sample time ``t`` and ``n`` samples reads periods ``t`` to ``t+n-1``. Its
+sample range is readable when every one of those periods is readable, that is
+when ``n <= age(t) <= min(max_age, D)``.
+
+A cluster for a period that has not been written yet cannot be told from a
+very old one, because times are seven bits. Its age is ``128 - k`` when it is
+``k`` periods ahead of ``W``, and it is flagged when ``128 - k > max_age``,
+which with the default ``max_age`` covers clusters up to 7 periods ahead.
+
+Clusters
+--------
+
+Clusters arrive on ``clu_valid``/``clu_data``/``clu_ready``. A transfer happens
+at every rising ``clk_core`` edge at which ``clu_valid`` and ``clu_ready`` are
+both high. ``clu_ready`` is a register output, so ``clu_valid`` may depend on it
+only through the cluster finder's own registers.
+
+.. table:: Cluster word ``clu_data[25:0]``
+
+   ======= ============== ===========================================
+   Bits    Field          Meaning
+   ======= ============== ===========================================
+   25:17   tag            event tag, wraps at 512
+   16:14   samples - 1    ``n - 1``, one to eight samples
+   13      window         1: 5 x 5, 0: 3 x 3
+   12:10   column         centroid column, 0 to 7
+   9:7     row            centroid row, 0 to 7
+   6:0     time           sample time ``t`` of the first sample
+   ======= ============== ===========================================
+
+The window is the 3 x 3 or 5 x 5 square centred on the centroid, clipped to
+the tile. Clusters of one event share the tag and the sample time. An idle
+block accepts at least 32 clusters back to back before ``clu_ready`` falls.
+
+Every accepted cluster is checked once more after it leaves the queue: its
+sample range must be readable, and its oldest period must not have left the
+window while it waited. The queue keeps a sticky *expired* bit for each entry,
+set in any cycle in which ``age(t) > max_age``. Because ``max_age`` is at most
+126, the age of a waiting entry passes through 127 before it can wrap, so an
+entry held for more than 128 periods is always caught. A cluster that fails
+the check is *flagged*.
+
+Coverage
+--------
+
+Overlapping windows of one event must not read a crystal twice. The coverage
+stage keeps ``EVENTS_IN_FLIGHT`` event slots (8 at reset of the design, a
+package parameter from 4 to 16). A slot holds a valid bit, the tag, the sample
+time, and for each of the 64 crystals the number of samples already read for
+that event (0 to 8). A cluster hits a slot when the valid bit is set and both
+tag and sample time match, since the tag wraps.
+
+For an unflagged cluster with crystal mask ``M`` (the clipped window) and
+``n`` samples, in one cycle:
+
+- a hit uses that slot; a miss takes the free slot with the lowest number, or
+  else the least recently used slot, clears its counts and asks for an event
+  header;
+- crystal ``i`` is *selected* when ``M[i]`` is set and its count is below
+  ``n``;
+- every selected crystal's count becomes ``n``;
+- the job (selected crystals, window, ``t``, ``n``) is pushed to the job queue
+  if any crystal is selected, and the header request to the header queue.
+
+A second cluster of the same event in the next cycle therefore sees the
+update. A crystal already read with at least ``n`` samples is dropped. A
+crystal read before with fewer samples is read again with all ``n`` samples,
+so a longer cluster that overlaps a shorter one loses nothing.
+
+A flagged cluster looks the event up but never takes a slot and changes no
+count. On a hit it marks the slot as most recently used and sends no event
+header. On a miss it sends an event header. It always sends its cluster header
+with the flag set and no data words.
+
+A slot is freed in the cycle after its sample time's age exceeds
+``max_age``. Coverage is exact while at most ``EVENTS_IN_FLIGHT - 1`` other
+events have clusters between two clusters of one event. Beyond that the least
+recently used event loses its slot: its next cluster gets a second event
+header and its crystals are read again. The ``EVICTIONS`` counter counts each
+slot taken from a valid event.
+
+Reading
+-------
+
+The address generator walks a job in *groups* of up to four rows by one word
+column (two crystal columns). For the window's rows ``r0`` to ``r1`` the row
+groups are ``r0`` to ``min(r0+3, r1)`` and, if ``r1 > r0+3``, ``r0+4`` to
+``r1``. The word columns are ``c0/2`` to ``c1/2`` for the window's columns
+``c0`` to ``c1``. The walk takes word columns in ascending order and, within
+each, the row groups in ascending order. A group with no selected crystal is
+skipped. Each group takes ``n`` beats, one for each sample ``s`` from 0 to
+``n-1``, and each beat reads word address ``{(t+s) mod 128, word column}`` in
+every bank of the group. The crossbar puts row ``rg+i``, column ``2w+j`` on
+lane ``2i+j``, where ``rg`` is the group's first row.
+
+At each beat the address generator checks that the job's oldest period is
+still no older than ``max_age``, at most four cycles before the read reaches
+the macro. Jobs in the job queue and the running job keep a sticky expired bit
+like the queue entries. Once it is set, every later word of the job is
+flagged. The read itself still happens, and the data of a flagged word are
+undefined.
+
+A 5 x 5 window of four samples away from the tile edge takes 24 beats for 25
+data words.
+
+Output words
+------------
+
+Every output word is 64 bits wide. For each accepted cluster, in acceptance
+order, the block sends an event header if the cluster missed in the coverage
+slots, then a cluster header, then the cluster's data words.
+
+.. table:: Event header
+
+   ======= ===================================
+   Bits    Field
+   ======= ===================================
+   63:62   ``2'b10``
+   61:53   tag
+   52:46   sample time
+   45:0    zero
+   ======= ===================================
+
+.. table:: Cluster header
+
+   ======= ===================================================
+   Bits    Field
+   ======= ===================================================
+   63:62   ``2'b11``
+   61:53   tag
+   52:46   sample time
+   45      flag: the sample range failed the window check
+   44      window (1: 5 x 5)
+   43:41   centroid row
+   40:38   centroid column
+   37:35   samples - 1
+   34:27   number of data words that follow (0 to 128)
+   26:0    zero
+   ======= ===================================================
+
+.. table:: Data word
+
+   ======= ===================================================
+   Bits    Field
+   ======= ===================================================
+   63      ``1'b0``
+   62      flag: expired job or parity error in one of its samples
+   61:56   crystal index, ``8 x row + column``
+   55:0    four samples, sample ``k`` in bits ``14k+13:14k``
+   ======= ===================================================
+
+A crystal with ``n <= 4`` samples takes one data word; fields of samples that
+were not requested are zero. With ``n > 4`` it takes two: the first carries
+samples 0 to 3, the second samples 4 to ``n-1``. Within a group the block
+sends every selected crystal's first word, in lane order (row, then column),
+and then, for ``n > 4``, every selected crystal's second word in the same
+order. A receiver tells the two words of a crystal apart by their order, since
+a crystal index appears at most twice in one cluster.
+
+The cluster header's word count is the number of selected crystals, doubled
+when ``n > 4``.
+
+Output stream
+-------------
+
+``out_valid``/``out_data`` leave with ``out_ready`` as a valid/ready stream. A
+word is transferred at every rising edge at which both are high. ``out_valid``
+never falls while a word waits, and ``out_data`` holds until it is taken. The
+output FIFO holds 512 words. When it is full, the packer stops, and the back
+pressure reaches ``clu_ready`` through the queues. No word is lost or repeated
+whatever ``out_ready`` does.
+
+Performance
+-----------
+
+On an idle block with ``out_ready`` high, the event header of an accepted
+cluster is on ``out_valid`` 10 cycles after the edge that accepted it (limit
+12). Back-to-back single-cluster events of 5 x 5 windows with four samples,
+away from the tile edge, leave at one word per cycle, 27 cycles per event
+(limit 27). The testbench's workload run prints both figures as
+``FIGURE latency_cycles N`` and ``FIGURE window_cycles N``.
+
+Usable trigger latency
+----------------------
+
+A cluster is read without a flagged word when the age of its oldest sample at
+acceptance, on an idle block, satisfies
+``n <= age(t) <= max_age - ceil((B + 8) / 4)``, where ``B`` is its number of
+beats: ``2n`` for a 3 x 3 window away from the edge and ``6n`` for a 5 x 5
+window. The margin of 8 cycles covers the pipeline ahead of the first beat and
+the distance from the age check to the macro.
+
+.. table:: Usable trigger latency at ``max_age`` = 120
+
+   ========== ======== ====== ============ ===================
+   Window     Samples  Beats  Oldest age   Latency
+   ========== ======== ====== ============ ===================
+   3 x 3      1        2      117          3.98 us
+   3 x 3      8        16     114          3.88 us
+   5 x 5      4        24     112          3.81 us
+   5 x 5      8        48     106          3.61 us
+   ========== ======== ====== ============ ===================
+
+Register ring
+=============
+
+The ring runs on ``clk_ring`` (10 MHz), asynchronous to ``clk_core``. Every
+byte on ``ring_in_valid``/``ring_in_data`` leaves on
+``ring_out_valid``/``ring_out_data`` one ``clk_ring`` cycle later, changed only
+as said below. A frame is six consecutive valid bytes, and its first byte is
+the first valid byte after a cycle with ``ring_in_valid`` low.
+
+.. table:: Ring frame
+
+   ====== ===================================================================
+   Byte   Content
+   ====== ===================================================================
+   0      ``{op[1:0], hops[5:0]}``; op 0 idle, 1 write, 2 read, 3 done
+   1      register address
+   2..5   data, most significant byte first
+   ====== ===================================================================
+
+A write or read frame with ``hops`` above zero passes with ``hops`` reduced by
+one. One with ``hops`` equal to zero is for this node: it leaves with op 3. A
+read replaces bytes 2 to 5 with the register's value. A write takes effect
+when byte 5 arrives; a frame cut short writes nothing. Idle and done frames
+pass unchanged. A read of an unused address returns zero, and writes to it or
+to a read-only register are ignored.
+
+.. table:: Registers
+
+   ======= =========== ===== ========= ==========================================
+   Addr    Name        Kind  Reset     Content
+   ======= =========== ===== ========= ==========================================
+   0x00    ID          RO    53525031  block identifier
+   0x01    MAX_AGE     RW    120       bits 6:0; a value above 126 is stored as 126
+   0x02    SCRATCH     RW    0         32 bits for the ring's own tests
+   0x10    CLUSTERS    RO    0         clusters accepted, 16 bits, wraps
+   0x11    WORDS       RO    0         words transferred on ``out_*``, 16 bits
+   0x12    FLAGGED     RO    0         flagged clusters, 16 bits
+   0x13    EVICTIONS   RO    0         slots taken from a valid event, 16 bits
+   ======= =========== ===== ========= ==========================================
+
+``MAX_AGE`` crosses to the core through a toggle handshake: a write flips a
+request bit, the core synchronizes it and captures the value when it sees the
+flip. The core uses the new value from at most 6 ``clk_core`` cycles after the
+write's byte 5 is taken. The status counters cross the other way: the core
+loads a snapshot of all four and flips a request, the ring captures it and
+flips an acknowledge, and the core then loads the next snapshot. A status read
+returns a snapshot taken within the last 1 us.
+
+Resets
+======
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop synchronizer. The core leaves reset on the second rising
+``clk_core`` edge after ``rst_core_n`` rises, and the ring on the second rising
+``clk_ring`` edge after ``rst_ring_n`` rises. In test mode both resets bypass
+their synchronizers.
+
+Each crossing belongs to the domain that owns its data. ``MAX_AGE`` is owned by
+the ring, the status snapshot by the core. The copy of each in the other
+domain is cleared by a synchronous clear that is the owner's reset passed
+through two flops of the other domain. Its assertion is synchronized as well
+as its release, so the running domain never sees a register change between its
+own clock edges.
+
+.. table:: A reset of one domain alone
+
+   ================== ===================================================== ======================================================
+   Reset              Core domain                                           Ring domain
+   ================== ===================================================== ======================================================
+   ``rst_core_n``     queues, slots, jobs, FIFO and counters cleared;       status copy cleared to zero within 3 ``clk_ring``
+                      ``W`` and ``D`` cleared, so no period is readable     cycles of the assertion, and a fresh snapshot arrives
+                      until one full period and the next ``smp_first``      within 1 us of the core's release
+                      have been written; ``clu_ready`` and ``out_valid``
+                      low; samples ignored; ``MAX_AGE`` copy kept
+   ``rst_ring_n``     keeps working; its ``MAX_AGE`` copy returns to 120   registers to reset values; ``ring_out_valid`` low;
+                      within 3 ``clk_core`` cycles of the assertion         frames in transit are lost
+   ================== ===================================================== ======================================================
+
+Clusters and words that were inside the core when ``rst_core_n`` was asserted
+are lost. In the up to 3 cycles between a reset's assertion and the
+synchronous clear, a capture that coincides with it may take a mix of old and
+reset bits; ``MAX_AGE`` values above 126 are then read as 126, and a status
+read in that time may return any value.
+
+Each reset must be held low for at least 4 ``clk_ring`` cycles (400 ns), which
+covers the two-flop clear in the other domain and the handshake flop behind
+it with a cycle to spare. With both resets asserted together, the same length
+applies. ``clu_ready`` and ``out_valid`` stay low while the core is in reset and
+``ring_out_valid`` stays low while the ring is.
+
+Clocks and modes
+================
+
+.. table:: Clocks
+
+   ============ ========= ================================================ =================================
+   Clock        Period    Source                                           Registers
+   ============ ========= ================================================ =================================
+   ``clk_core`` 8.51 ns   ``clk_core`` port through a test clock mux       all but the ring node
+   ``clk_ring`` 100 ns    ``clk_ring`` port through a test clock mux       ring node, its side of crossings
+   ``clk_scan`` 40 ns     ``clk_scan`` port, selected when ``test_mode``   every register, shift mode only
+   ============ ========= ================================================ =================================
+
+Mode ``func`` has ``test_mode`` and ``scan_en`` at 0 and times ``clk_core`` and
+``clk_ring``. Mode ``shift`` has both at 1 and times ``clk_scan`` alone. Setup
+uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock, with 5%
+on-chip variation. Clock gates are ``srp_clock_gate`` wrappers around
+``sg13g2_slgcp_1`` with the test enable on ``scan_en``. Scan uses eight chains,
+chain 7 for the ``clk_ring`` domain; no chain ends on a synchronizer's first
+stage.
+
+.. table:: Port budgets at the slow corner, against the mean register clock arrival
+
+   ============================= ======= ================== =============
+   Ports                         Edge    Mode               Budget
+   ============================= ======= ================== =============
+   ``smp_*``                     west    func               input 3.8 ns
+   ``clu_valid``, ``clu_data``   north   func               input 5.5 ns
+   ``clu_ready``                 north   func               output 5.5 ns
+   ``out_valid``, ``out_data``   east    func               output 3.4 ns
+   ``out_ready``                 east    func               input 4.3 ns
+   ``ring_*``                    south   func               40 ns each way
+   ``scan_in*``, ``scan_out*``   south   shift              16 ns each way
+   ============================= ======= ================== =============
+
+The scan budgets are 40% of the ``clk_scan`` period, as for the ring. Every
+port is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
+
+Clock tree and skew schedule
+----------------------------
+
+The ``clk_core`` tree is rooted at the spine centre and fed from the south pin.
+Register insertion delay is at most 3.0 ns at the slow corner, and skew within
+a domain at most 0.6 ns. The twenty clock pins of the ten macros form the
+group ``sram_early``, planned 1.3 ns before the mean register arrival. The
+SRAM's clock-to-output is 6.6 ns at the slow corner, so the read path gains
+1.3 ns. The same offset pays for the macros' input hold of up to 1.0 ns
+(``A_DIN``, ``B_ADDR``): with the group's 0.15 ns tolerance and 0.3 ns of
+register skew, 1.0 ns would leave -0.26 ns, and 1.3 ns leaves +0.04 ns, so the
+registers that drive macro pins are also kept within 0.1 ns of the mean. The
+write and address paths into the macros give up the same 1.3 ns. In shift
+mode both trees carry ``clk_scan``, so the ``clk_ring`` tree is built to the
+``clk_core`` register mean arrival.
+
+.. table:: Timing budget at the slow corner
+
+   ============================================ ============================================ ===========================
+   Path                                         Budget                                       Plan
+   ============================================ ============================================ ===========================
+   SRAM read to capture register                8.51 + 1.3 - 0.26 - 6.63 x 1.05 - setup      about 2.3 ns of wire
+   Register to macro input, hold                1.3 - 0.15 - 0.1 + 0.33 - 1.0 - 0.05         +0.3 ns, +0.04 worst skew
+   Cluster port to register, register to ready  8.51 - 5.5 - 0.26 = 2.75 ns                  register at the pin
+   Coverage loop                                one cycle                                    lookup, select, write back
+   Crossbar, capture to lane register           one cycle                                    700 um of wire, 8:1 select
+   ``out_ready`` to the output registers        8.51 - 4.3 - 0.26 = 3.95 ns                  enables only
+   ============================================ ============================================ ===========================
+
+Implementation
+==============
+
+Pipeline
+--------
+
+.. table:: Stages from an accepted cluster to its first word
+
+   ===== ===================== ========================================================
+   Edge  Stage                 Unit
+   ===== ===================== ========================================================
+   0     port register         ``srp_cluster_queue``
+   1     queue head            ``srp_cluster_queue``, bypassed when empty
+   2     window                ``srp_window_expander``: clip, mask, window check
+   3     coverage              ``srp_coverage``: lookup, select, update, job push
+   4     header queue          ``srp_packer``, bypassed when empty; word count
+   5     output word           ``srp_packer``
+   6     FIFO write register   ``srp_out_fifo``
+   7     FIFO read address     ``srp_out_fifo``; the macro is written at this edge
+   8     macro read            ``srp_out_fifo``; read-ahead buffer bypassed when empty
+   9     read capture          ``srp_out_fifo``
+   10    output register       ``out_valid`` high
+   ===== ===================== ========================================================
+
+The read path from a beat to the packer is: address generator beat register,
+bank read address register, macro read, bank capture register, crossbar lane
+register, lane buffer. The lane buffer holds 12 samples for each of the eight
+lanes, which a simulation of the 5 x 5 workload showed to be the least depth
+that sustains one word per cycle; the address generator takes a credit for
+each lane sample it requests.
+
+Units
+-----
+
+.. table:: Units
+
+   =========================== ===========================================================
+   Module                      Job
+   =========================== ===========================================================
+   ``srp``                     top: ports, clock muxes, reset synchronizers, wiring
+   ``srp_pkg``                 parameters and types, ``EVENTS_IN_FLIGHT``
+   ``srp_sample_in``           port registers, write period, depth, parity, bank writes
+   ``srp_bank`` x 8            SRAM wrapper, read address register, capture register
+   ``srp_cluster_queue``       port register, 32-entry queue, expired bits, ``clu_ready``
+   ``srp_window_expander``     clip, crystal mask, window check
+   ``srp_coverage``            event slots, one-cycle select and update, job and header push
+   ``srp_address_gen``         job queue, group walk, beats, age check, lane credits
+   ``srp_crossbar``            capture to lanes, parity check
+   ``srp_packer``              header queue, lane buffer, output words, FIFO writes
+   ``srp_out_fifo``            two macros as 512 x 64, read pipeline, read-ahead buffer
+   ``srp_ring_node``           frames, registers, status counters' ring side, crossings
+   ``srp_sram_2p512x32``       wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   ``srp_clock_gate``          wrapper of ``sg13g2_slgcp_1``
+   ``srp_clock_mux``           test clock mux
+   ``srp_sync``                two-flop synchronizer
+   ``srp_reset_sync``          reset synchronizer, bypassed in test mode
+   =========================== ===========================================================
+
+Floorplan
+---------
+
+The die is 1.3 times as tall as it is wide, at 52% starting utilization,
+counted as (synthesized standard-cell area + macro area) / core area. Each
+macro is 685.5 x 219.8 um with its signal pins on one long edge (Metal2) and
+its supplies on Metal4. Macros are placed R0 or MX only, in facing pairs whose
+pin edges share a 100 um logic channel. The west column holds banks 0 to 3,
+30 um in from the core edge, because the 233 west pins need about 112 um of
+edge at a 0.48 um pitch, more than one channel mouth. The east column holds
+banks 4 to 7 and, at the south, the FIFO pair. A spine of about 300 um between
+the columns holds the queue and expander (north), coverage, address generator
+and crossbar (centre) and the packer (south). Every channel opens on the spine.
+Samples enter at the west channel mouths, clusters over the spine's north end,
+the output stream leaves at the FIFO channel's east mouth, and the ring,
+clocks, resets and test ports sit over the spine's south end.
+
+The grid has Metal1 rails, Metal5 horizontal straps that also cross the macros'
+Metal4 supply pins, and TopMetal1 vertical straps, which are the block's supply
+pins. Nothing is drawn on TopMetal2, which belongs to the chip grid. Signals
+route on Metal1 to Metal5. Static drop is at most 3% per rail.
