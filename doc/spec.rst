@@ -452,10 +452,12 @@ Pipeline
 
 The read path from a beat to the packer is: address generator beat register,
 bank read address register, macro read, bank capture register, crossbar lane
-register, lane buffer. The lane buffer holds 12 samples for each of the eight
-lanes, which a simulation of the 5 x 5 workload showed to be the least depth
-that sustains one word per cycle; the address generator takes a credit for
-each lane sample it requests.
+register, lane buffer. The lane buffer holds 16 samples for each of the eight
+lanes, and the address generator takes a credit for each lane sample it
+requests. A cycle model of the 5 x 5 walk sustained one word per cycle from
+12 samples when the window's first column is even, but an odd first column
+cost one cycle per event in the RTL, since the lane that appears in every
+group frees its credits late. Sixteen samples cover both.
 
 Units
 -----

@@ -3,7 +3,8 @@ package srp_pkg;
   // sizing
   parameter int EVENTS_IN_FLIGHT = 8;
   parameter int QUEUE_DEPTH = 32;
-  parameter int LANE_DEPTH = 12;
+  parameter int LANE_DEPTH = 16;
+  parameter int GROUPS_OUTSTANDING = 8;
   parameter int FIFO_WORDS = 512;
 
   // tile and samples
