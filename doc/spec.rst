@@ -97,8 +97,10 @@ only through the cluster finder's own registers.
    ======= ============== ===========================================
 
 The window is the 3 x 3 or 5 x 5 square centred on the centroid, clipped to
-the tile. Clusters of one event share the tag and the sample time. An idle
-block accepts at least 32 clusters back to back before ``clu_ready`` falls.
+the tile. Clusters of one event share the tag and the sample time. The queue
+has 34 places (the port register, 32 entries and the head register), so an
+idle block whose coverage stage is held accepts 35 clusters back to back,
+the last one into the window register, before ``clu_ready`` falls.
 
 Every accepted cluster is checked once more after it leaves the queue: its
 sample range must be readable, and its oldest period must not have left the
@@ -141,7 +143,10 @@ header. On a miss it sends an event header. It always sends its cluster header
 with the flag set and no data words.
 
 A slot is freed in the cycle after its sample time's age exceeds
-``max_age``. Coverage is exact while at most ``EVENTS_IN_FLIGHT - 1`` other
+``max_age``. In that one cycle it can still be hit or replaced, and a
+replacement then counts as an eviction. A use, for the LRU order, is an
+allocation or any hit, flagged or not. After reset slot 0 is the least
+recently used. Coverage is exact while at most ``EVENTS_IN_FLIGHT - 1`` other
 events have clusters between two clusters of one event. Beyond that the least
 recently used event loses its slot: its next cluster gets a second event
 header and its crystals are read again. The ``EVICTIONS`` counter counts each
@@ -291,7 +296,10 @@ the first valid byte after a cycle with ``ring_in_valid`` low.
 A write or read frame with ``hops`` above zero passes with ``hops`` reduced by
 one. One with ``hops`` equal to zero is for this node: it leaves with op 3. A
 read replaces bytes 2 to 5 with the register's value. A write takes effect
-when byte 5 arrives; a frame cut short writes nothing. Idle and done frames
+when byte 5 arrives; a frame cut short writes nothing. Bytes after the sixth
+of a run pass unchanged. After the ring reset ends, bytes are dropped until
+``ring_in_valid`` has been low for a cycle, so a frame that was in transit is
+lost whole. Idle and done frames
 pass unchanged. A read of an unused address returns zero, and writes to it or
 to a read-only register are ignored.
 
@@ -301,7 +309,7 @@ to a read-only register are ignored.
    Addr    Name        Kind  Reset     Content
    ======= =========== ===== ========= ==========================================
    0x00    ID          RO    53525031  block identifier
-   0x01    MAX_AGE     RW    120       bits 6:0; a value above 126 is stored as 126
+   0x01    MAX_AGE     RW    120       bits 6:0; a written value above 126 is stored as 126
    0x02    SCRATCH     RW    0         32 bits for the ring's own tests
    0x10    CLUSTERS    RO    0         clusters accepted, 16 bits, wraps
    0x11    WORDS       RO    0         words transferred on ``out_*``, 16 bits
@@ -315,7 +323,8 @@ flip. The core uses the new value from at most 6 ``clk_core`` cycles after the
 write's byte 5 is taken. The status counters cross the other way: the core
 loads a snapshot of all four and flips a request, the ring captures it and
 flips an acknowledge, and the core then loads the next snapshot. A status read
-returns a snapshot taken within the last 1 us.
+returns a snapshot taken within the last 1 us, and both bytes of a 16-bit
+counter come from one snapshot.
 
 Resets
 ======

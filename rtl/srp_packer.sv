@@ -188,7 +188,9 @@ module srp_packer
       if (header_pop & ~header_empty) begin
         header_read_pointer <= header_read_pointer + 4'd1;
       end
-      header_room <= {1'b0, header_stored} + {4'd0, input_valid} + {4'd0, header_valid} + 5'd1 <= 5'(HEADER_DEPTH);
+      // Room is kept for a header granted in this cycle, which reaches the queue two edges later,
+      // and for one more.
+      header_room <= {1'b0, header_stored} + {4'd0, input_valid} + {4'd0, header_valid} + 5'd2 <= 5'(HEADER_DEPTH);
     end
   end
 

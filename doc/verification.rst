@@ -1,0 +1,161 @@
+Verification
+############
+
+The top-level testbench ``srp_tb`` (``tb/srp_tb.sv``) drives ``srp`` through its
+ports only and checks every word that leaves it against the reference model
+``srp_model`` (``model/srp_model.sv``). Both were written from the
+specification. The bench is built with Verilator (``--binary --timing``) over
+the RTL, the kit's SRAM model with ``FUNCTIONAL`` and the kit's cell models,
+and each run is selected with ``+test=NAME`` (and ``+seed=N`` for the random
+runs). A run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog stops
+it at 2 ms of simulated time.
+
+How the bench drives the block
+==============================
+
+Every input changes 1 ns after its clock edge (5 ns on the ring), and outputs
+are sampled half a period later, so each transfer is judged as the block sees
+it. Samples run as the cluster finder would see them: one beat every
+``clk_core`` cycle, four beats a period, ``smp_time`` counting up. Each sample
+is a function of the period number written, the row and the column, so every
+read can be checked and a sample read from a later pass of the same 7-bit
+period number is told apart from the right one. ``smp_time`` carries random
+values on the beats that are not the first of a period.
+
+Clusters are offered with ``clu_valid`` held until taken, and the bench
+decides ``clu_valid`` from the state it had at the last edge only. A cluster
+given by age takes its sample time from the write period that will hold at the
+edge that takes it. ``out_ready`` is driven high, randomly, toggling every
+cycle, in a 3-of-7 pattern or held low, depending on the run. Ring frames are
+sent with one idle cycle in front, and other nodes' frames, idle and done
+frames and frames cut short run between them.
+
+How the model judges the block
+==============================
+
+The model keeps, for each ``clk_core`` edge, the write period and depth that
+the sample port implies and the range of ``max_age`` the core may be using
+while a ``MAX_AGE`` change crosses. Clusters are judged in acceptance order
+once all their words are in.
+
+The specification fixes what is decided but leaves some decisions a few cycles
+of freedom, such as the window check, a slot's release and the expiry of a
+running job. The model therefore tries every cycle in which the decision could
+have been taken: from three cycles before the accepting edge to four after it
+on an idle block (the window check sits at edge 2), or to the cluster's first
+word otherwise. Where both outcomes are possible, either is accepted, and the
+model keeps each event-slot state that matches the words seen (at most 64).
+Slot order is least recently used first, and the slot numbers themselves are
+not observable.
+
+These rules hold for every cluster:
+
+- The event header is present exactly when the lookup missed, and its fields
+  and the cluster header's fields match the cluster.
+- A flagged cluster has a word count of 0 and no data words, and is allowed only
+  when its range could have been unreadable or expired at the check.
+- The data words' crystals, their order and the word count follow from the
+  selected crystals, which must match a slot state.
+- A data word's flag is allowed only once the job's oldest period may have left
+  the window, and is required when it surely left the window before the word's
+  first beat. Once set, it stays set for the rest of the cluster.
+- The samples of every unflagged data word equal what was written to that
+  period, row and column, and unrequested sample fields are zero.
+
+The earliest beat of a word is bounded by the job's start (three cycles after
+its acceptance and after every earlier job's beats) and by the output. The
+FIFO, its read pipeline and the lane buffer hold at most 700 words, so a word
+more than 700 places behind the last word taken cannot have been read yet.
+
+The bench also checks the port rules: ``clu_ready`` and ``out_valid`` low
+from the assertion of ``rst_core_n`` to the second edge after its release,
+``ring_out_valid`` low in ring reset, ``out_valid`` and ``out_data`` held while
+a word waits, and every ring byte forwarded one cycle later with the node's
+changes. Status reads are compared with the counters' history at the end of a
+run: the value must be one the counter held in the 1.1 us before byte 2 of the
+read, zero after a core reset has been cleared, and reads that overlap the
+three ``clk_ring`` cycles after a core reset's assertion are not judged.
+
+Runs
+====
+
+.. table:: Bench runs
+
+   ======================== ====== =================================================================
+   Run                      Time   Content
+   ======================== ====== =================================================================
+   ``test=workload``        0.3 s  latency on an idle block in each phase of the period, then 150
+                                   back-to-back single-cluster 5 x 5 four-sample events with
+                                   ``out_ready`` high and status reads, printing both figures
+   ``test=random seed=1``   1.0 s  360 random clusters from a pool of recent events (any window,
+                                   centroid and sample count, 5% out of the window, gaps on
+                                   ``clu_valid``) with ``out_ready`` random, toggling, patterned and
+                                   held low, a sample pause, a ``MAX_AGE`` change and ring traffic
+   ``test=random seed=2``   1.0 s  as seed 1
+   ``test=random seed=3``   1.4 s  as seed 1
+   ``test=overlap``         0.3 s  overlapping windows of one event, back to back and with gaps,
+                                   with ``out_ready`` high and at 40%, and the second review's
+                                   cases b and d
+   ``test=edges``           0.2 s  every centroid with both windows and one or eight samples, then
+                                   overlapping corner clusters of one event under back-pressure
+   ``test=ages``            1 s    the review table's window, slot and latency cases, the second
+                                   review's case a, a job held past 128 periods, and the depth
+                                   after a jump in ``smp_time`` and after a short period
+   ``test=reset_alone``     0.3 s  each reset alone in mid-traffic with the first access after it,
+                                   the second review's case c, and status during a core reset
+   ``test=reset_sweep``     1.3 s  resets of minimum length (core, ring, both) at each core cycle of
+                                   a ``MAX_AGE`` transfer and at 25 ns steps across a status read
+   ``test=registers``       0.6 s  every register, frames for other nodes, idle and done frames,
+                                   frames cut short, ``MAX_AGE`` values and their use by the core
+   ======================== ====== =================================================================
+
+All ten runs take about 7 s together on this machine. The workload run gives
+``FIGURE latency_cycles`` (the largest over four phases of the sample period,
+from the accepting edge to the edge after which ``out_valid`` rises) and
+``FIGURE window_cycles`` (the largest spacing of consecutive event headers
+after the first ten events).
+
+Review cases
+============
+
+.. table:: Review findings and the runs that cover them
+
+   ====================================================== ================ =======================================================
+   Case                                                   Run              How
+   ====================================================== ================ =======================================================
+   FIFO read-ahead sustains one word per cycle            ``workload``     ``window_cycles`` at most 27
+   ``out_ready`` toggling loses or repeats no word        ``random``       toggling every cycle, random, 3 of 7, held low; every
+                                                                           word compared in order
+   header path meets the latency                          ``workload``     ``latency_cycles`` at most 12
+   ages 0, 1, ``max_age``, ``max_age`` + 1 and 127        ``ages``         each in four phases with samples every cycle, then
+                                                                           with samples paused, where each outcome is fixed
+   every crossbar lane carries data                       ``edges``        every centroid and window, so every lane and word
+                                                                           column
+   5 x 5 eight samples at the oldest usable age           ``ages``         every word unflagged in each phase, with the other
+                                                                           rows of the usable-latency table
+   tag reused after its slot aged out                     ``ages``         second event header and a full read
+   tag reused inside the window with another time         ``overlap``      two event headers
+   core reset in mid-traffic, periods before and after    ``reset_alone``  older periods flagged, newer ones read
+   register writes and reads across one-domain resets     ``reset_sweep``  ``MAX_AGE`` read back after each reset and used by
+                                                                           the core (cluster at age 16 with 12, 20 or 120)
+   cluster two periods ahead of the write period          ``ages``         flagged in each phase, and with samples paused
+   hold, skew, clock-tree and floorplan findings          none             timing, skew and floorplan checks of the flow
+   32 separate events about 20 periods old (case a)       ``ages``         later clusters flagged, no unflagged wrong sample
+   job held past 128 periods                              ``ages``         words read after the hold flagged
+   event 5 time 40, 3 x 3 one sample then eight (case b)  ``overlap``      cluster B reads all nine crystals, 18 words
+   ring reset just before a ``clk_core`` edge (case c)    ``reset_alone``  default ``MAX_AGE`` used afterwards, no hang
+   A,B,A,C,...,A,I,A with 8 slots (case d)                ``overlap``      one event header for A, then B read again
+   ====================================================== ================ =======================================================
+
+Limits of the bench
+===================
+
+The bench cannot inject a parity error, so the parity flag of a data word is
+never exercised. The 16-bit status counters are not run to their wrap. Data
+of flagged words are not checked, as the specification leaves them undefined.
+Decisions that the specification allows a few cycles of freedom are accepted
+either way inside that freedom, so a block that decides one period late in
+heavy traffic would pass. The runs with samples paused pin those decisions on
+an idle block. Bytes of a ring frame that was cut by a ring reset are not
+judged until the next idle cycle, because the specification does not say
+whether they are dropped.
