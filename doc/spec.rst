@@ -105,10 +105,12 @@ the last one into the window register, before ``clu_ready`` falls.
 Every accepted cluster is checked once more after it leaves the queue: its
 sample range must be readable, and its oldest period must not have left the
 window while it waited. The queue keeps a sticky *expired* bit for each entry,
-set in any cycle in which ``age(t) > max_age``. Because ``max_age`` is at most
-126, the age of a waiting entry passes through 127 before it can wrap, so an
-entry held for more than 128 periods is always caught. A cluster that fails
-the check is *flagged*.
+set in any cycle in which ``age(t) > max_age``. The window register keeps one
+in the same way while a checked cluster waits there for the coverage stage,
+and the cluster is flagged if the bit is set when the coverage stage takes it.
+Because ``max_age`` is at most 126, the age of a waiting entry passes through
+127 before it can wrap, so an entry held for more than 128 periods is always
+caught. A cluster that fails the check is *flagged*.
 
 Coverage
 --------

@@ -1,6 +1,7 @@
 // The expander clips the cluster window to the tile, builds its 64-bit crystal mask and checks that the
 // sample range is readable. A cluster is flagged when its expired bit is set, when its first period is
-// older than max_age or than the written depth, or when its last period is not yet complete.
+// older than max_age or than the written depth, or when its last period is not yet complete. While the
+// cluster waits here for the coverage stage, its flag is set in any cycle in which it is older than max_age.
 
 module srp_window_expander
   import srp_pkg::*;
@@ -42,6 +43,9 @@ module srp_window_expander
   logic [63:0] mask;
   logic [6:0] age;
   logic       flagged;
+  cluster_t   waiting;
+  logic [6:0] waiting_age;
+  logic       waiting_stale;
   logic       payload_clock;
 
   assign cluster = cluster_t'(head_data);
@@ -110,7 +114,6 @@ module srp_window_expander
       window_row_last <= '0;
       window_column_first <= '0;
       window_column_last <= '0;
-      window_flagged <= 1'b0;
     end else begin
       window_cluster <= cluster;
       window_mask <= mask;
@@ -118,7 +121,6 @@ module srp_window_expander
       window_row_last <= row_last;
       window_column_first <= column_first;
       window_column_last <= column_last;
-      window_flagged <= flagged;
     end
   end
 
@@ -127,6 +129,23 @@ module srp_window_expander
       window_valid <= 1'b0;
     end else if (head_ready) begin
       window_valid <= head_valid;
+    end
+  end
+
+  // expiry while held
+  // A held cluster's age can pass 127 and wrap to a small value before the coverage stage takes it, so
+  // the flag is kept sticky like the queue's expired bits.
+  assign waiting = cluster_t'(window_cluster);
+  assign waiting_age = write_period - waiting.time_first;
+  assign waiting_stale = waiting_age > max_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_flagged <= 1'b0;
+    end else if (take) begin
+      window_flagged <= flagged;
+    end else begin
+      window_flagged <= window_flagged | waiting_stale;
     end
   end
 
