@@ -116,8 +116,8 @@ Coverage
 --------
 
 Overlapping windows of one event must not read a crystal twice. The coverage
-stage keeps ``EVENTS_IN_FLIGHT`` event slots (8 at reset of the design, a
-package parameter from 4 to 16). A slot holds a valid bit, the tag, the sample
+stage keeps ``EVENTS_IN_FLIGHT`` event slots (4, a package parameter allowed
+from 4 to 16; see Sizing). A slot holds a valid bit, the tag, the sample
 time, and for each of the 64 crystals the number of samples already read for
 that event (0 to 8). A cluster hits a slot when the valid bit is set and both
 tag and sample time match, since the tag wraps.
@@ -496,6 +496,17 @@ Units
    ``srp_sync``                two-flop synchronizer
    ``srp_reset_sync``          reset synchronizer, bypassed in test mode
    =========================== ===========================================================
+
+Sizing
+------
+
+A slot holds 64 four-bit sample counts, the tag, the sample time, a valid bit
+and its LRU rank, about 275 flops against the 85 of the first plan, because
+the counts replace a one-bit coverage map. With 8 slots the first placement
+counted 39,101 placed instances without tie, fill and decap cells (run 02),
+and the coverage stage alone was 13,500 cells of the synthesized netlist. The
+instance count falls as the slots are removed, so ``EVENTS_IN_FLIGHT`` is set
+to its floor of 4, the value that comes nearest the planned 29,000.
 
 Floorplan
 ---------

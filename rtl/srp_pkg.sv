@@ -1,7 +1,7 @@
 package srp_pkg;
 
   // sizing
-  parameter int EVENTS_IN_FLIGHT = 8;
+  parameter int EVENTS_IN_FLIGHT = 4;
   parameter int QUEUE_DEPTH = 32;
   parameter int LANE_DEPTH = 16;
   parameter int GROUPS_OUTSTANDING = 8;
