@@ -1,0 +1,119 @@
+# srp implementation through OpenROAD-flow-scripts
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+FLOW_VARIANT ?= base
+PYTHON ?= python3
+
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/srp/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/srp/$(FLOW_VARIANT)
+LOGS := $(WORK_HOME)/logs/ihp-sg13g2/srp/$(FLOW_VARIANT)
+STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) SRP_VERILOG_FILES="$(abspath $(RTL_FILES))"
+OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+
+.PHONY: all synth floorplan global_place place place_repair report-place picture ci-place check-place check-cases early clean FORCE
+all: place
+
+# Content stamps: each holds the checksums of a stage's inputs and is
+# rewritten only when one of them changes, so a stage is redone on a change
+# of content, never of date alone
+define content_sum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; echo "$(@F): inputs changed"; fi
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk constraints/srp_flow.sdc
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/tracks.tcl flow/route_layers.tcl \
+  flow/macros.tcl flow/rows.tcl flow/scan_replace.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/place_connect.tcl
+
+$(STAMPS)/synth.sum: FORCE
+	$(call content_sum,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum FORCE
+	$(call content_sum,$< $(FLOORPLAN_INPUTS))
+$(STAMPS)/place.sum: $(STAMPS)/floorplan.sum FORCE
+	$(call content_sum,$< $(PLACE_INPUTS))
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+# Floorplan, macros, rows, scan flops and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum | $(RESULTS)/1_synth.odb
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+
+# Global placement, with scan stitching and pins
+global_place: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sum | $(RESULTS)/2_floorplan.odb
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Resizing and detailed placement
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Timing repair on the placed design, to judge the placement before the clock tree
+place_repair: $(RESULTS)/3_6_place_repair_timing.odb
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
+	$(ORFS) do-3_6_place_repair_timing
+
+# Reports and checks run in openroad sessions of their own
+CHECK = FLOW_HOME=$(FLOW_HOME) $(OPENROAD)
+FLOW_SETTINGS = flow/config.mk flow/synth.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+
+# Counts, area and functional slack at the slow corner after placement
+# (PLACED=3_6_place_repair_timing for the repaired placement)
+PLACED ?= 3_place
+report-place: $(RESULTS)/$(PLACED).odb
+	@mkdir -p $(REPORTS)
+	PLACED_DB=$< SRP_SDC=constraints/srp_func.sdc $(CHECK) flow/report_place.tcl > $(REPORTS)/srp_$(PLACED).rpt
+	@grep '^srp ' $(REPORTS)/srp_$(PLACED).rpt
+
+# Placement picture for runs/
+picture: $(RESULTS)/3_place.odb
+	echo "read_db $<; write_def $(RESULTS)/3_place.def" | $(OPENROAD) > /dev/null
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(RESULTS)/3_place.def \
+	  -rd lefs="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)" \
+	  -rd out=runs/srp_place.png -rd width=600 -rd height=760
+
+# CI: the flow through global placement, held to the floorplan targets, to
+# every mode's constraints and to its supplies
+ci-place: $(RESULTS)/3_3_place_gp.odb
+	SYNTH_DB=$(RESULTS)/1_synth.odb PLACED_DB=$< SETTINGS="$(FLOW_SETTINGS)" $(CHECK) scripts/check_floorplan.tcl
+	for mode in flow func shift; do \
+	  PLACED_DB=$< SRP_MODE=$$mode SRP_SDC=constraints/srp_$$mode.sdc $(CHECK) scripts/check_placed.tcl || exit 1; \
+	done
+
+# The floorplan targets again after legalization, cells in the keep-outs included
+check-place: $(RESULTS)/$(PLACED).odb
+	LEGALIZED=1 SYNTH_DB=$(RESULTS)/1_synth.odb PLACED_DB=$< SETTINGS="$(FLOW_SETTINGS)" $(CHECK) scripts/check_floorplan.tcl
+
+# The two checks on their bad inputs: each must fail
+check-cases: $(RESULTS)/3_3_place_gp.odb
+	! SYNTH_DB=$(RESULTS)/1_synth.odb PLACED_DB=$< SETTINGS="$(FLOW_SETTINGS) tests/cases/floorplan_top_layer.mk" \
+	  $(CHECK) scripts/check_floorplan.tcl
+	! PLACED_DB=$< SRP_MODE=func SRP_SDC=tests/cases/constraints_unmatched.sdc $(CHECK) scripts/check_placed.tcl
+
+# Constraints and taps in every mode, before routing
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/srp.toml --early $< --out build/signoff-early
+
+clean:
+	rm -rf $(WORK_HOME)/*/ihp-sg13g2/srp/$(FLOW_VARIANT) $(STAMPS)
+
+FORCE:

@@ -1,0 +1,48 @@
+# Core outline from the synthesized area
+
+# Buffers that ABC left in the netlist are no part of the design's area, and
+# the flow removes them right after this hook anyway
+remove_buffers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set std_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set std_area [expr {$std_area + $area}]
+  }
+}
+
+set utilization $::env(SRP_UTILIZATION)
+set aspect $::env(SRP_ASPECT)
+set core_area [expr {($std_area + $macro_area) / $utilization}]
+
+# Width on the site grid, height on the row grid
+set site_width 0.48
+set row_height 3.78
+set width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+set height [expr {round($width * $aspect / $row_height) * $row_height}]
+
+# The macro stack must fit: two columns with the spine between, three pairs high
+set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
+set macro_width [expr {double([$sram getWidth]) / $dbu}]
+set macro_height [expr {double([$sram getHeight]) / $dbu}]
+set spine [expr {$width - $::env(SRP_WEST_INSET) - 2 * $macro_width}]
+set stack [expr {3 * (2 * $macro_height + $::env(SRP_CHANNEL)) + 2 * $::env(SRP_PAIR_GAP)}]
+if {$spine < 150 || $height < $stack} {
+  utl::error FLW 901 "Core $width x $height um leaves a spine of $spine um and needs $stack um of height"
+}
+
+# Die margin on the site grid across and on the row grid upright
+set margin_x [expr {ceil($::env(SRP_DIE_MARGIN) / $site_width - 1e-6) * $site_width}]
+set margin_y [expr {ceil($::env(SRP_DIE_MARGIN) / $row_height - 1e-6) * $row_height}]
+set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
+set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
+
+puts [format "srp outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, spine %.1f um, utilization %.2f%%" \
+  $std_area $macro_area $width $height $spine [expr {100 * ($std_area + $macro_area) / ($width * $height)}]]

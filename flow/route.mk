@@ -1,0 +1,7 @@
+# Routing and finishing
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Fill only: decap cells go in by their own step, ahead of detailed routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
