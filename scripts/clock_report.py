@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Insertion delay, skew, skew schedule and clock-tree slew of srp.
-
-clock_tree.tcl measures in OpenROAD, one session per mode and corner, and
-writes a table; the judgement below reads only that table, so it can also be
-run on a table given with --table.
-"""
+"""Insertion delay, skew, skew schedule and clock-tree slew of srp, judged from clock_tree.tcl's tables."""
 
 import argparse
 import os

@@ -1,5 +1,4 @@
-# Clock arrivals and clock-tree slews of srp for one mode and corner, written
-# as a table for clock_report.py. Inputs come from the environment.
+# Clock arrivals and clock-tree slews of srp for one mode and corner, as a table for clock_report.py
 
 foreach name {CLOCK_DB CLOCK_SDC CLOCK_MODE CLOCK_CORNER CLOCK_LIBS CLOCK_TABLE CLOCK_PARASITICS} {
   if {![info exists ::env($name)]} {
