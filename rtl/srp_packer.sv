@@ -2,7 +2,9 @@
 // input register when the queue is empty. For each cluster the packer sends the event header when
 // asked and the cluster header, then the data words group by group, first words in lane order and
 // then, for more than four samples, second words. A data word leaves when its lane holds all of its
-// samples and the FIFO has room, so the lane buffer and the credits set the pace.
+// samples and the FIFO has room, so the lane buffer and the credits set the pace. The group being
+// sent, its next lane and each lane's sample stock are kept in registers, so the send decision
+// starts from flops, and the credits go back to the address generator a cycle after the pop.
 
 module srp_packer
   import srp_pkg::*;
@@ -68,8 +70,16 @@ module srp_packer
   logic [GROUP_BITS-1:0]  group_entry [GROUPS_OUTSTANDING];
   logic [3:0]             group_write_pointer;
   logic [3:0]             group_read_pointer;
+  logic [3:0]             group_load_pointer;
+  logic [GROUP_BITS-1:0]  group_next;
+  logic [7:0]             next_lanes;
+  logic [2:0]             next_samples_minus_one;
+  logic                   group_waiting;
+  logic                   group_load;
+  logic                   group_clock;
+
+  // head group
   logic                   group_present;
-  logic [GROUP_BITS-1:0]  group;
   logic [7:0]             lanes;
   logic [2:0]             row_first;
   logic [1:0]             word_column;
@@ -80,13 +90,12 @@ module srp_packer
   logic                   in_data;
   logic                   event_sent;
   logic                   second_word;
-  logic [7:0]             lanes_done;
-  logic [7:0]             remaining;
   logic [7:0]             lane_bit;
   logic [2:0]             lane;
+  logic [7:0]             lanes_after;
   logic                   lane_is_last;
   logic [2:0]             need;
-  logic [4:0]             arriving;
+  logic [7:0]             lane_enough;
   logic                   available;
   logic                   send_header;
   logic                   send_event;
@@ -101,6 +110,7 @@ module srp_packer
 
   // lane buffer
   logic [4:0]             lane_count [LANES];
+  logic [4:1]             lane_holds [LANES];
   logic [3:0]             lane_read_pointer [LANES];
   logic [14:0]            view [LANES][4];
   logic [14:0]            chosen [4];
@@ -194,11 +204,22 @@ module srp_packer
     end
   end
 
-  // group queue
-  assign group_present = group_write_pointer != group_read_pointer;
-  assign group = group_entry[group_read_pointer[2:0]];
-  assign {lanes, row_first, word_column, samples_minus_one, last} = group;
+  // lowest lane of a mask, its number and the lanes after it
+  function automatic logic [18:0] first_lane(logic [7:0] mask);
+    logic [7:0] bit_mask;
+    logic [2:0] index;
 
+    bit_mask = mask & -mask;
+    index = 3'd0;
+    for (int position = 7; position >= 0; position--) begin
+      if (mask[position]) begin
+        index = 3'(position);
+      end
+    end
+    return {bit_mask, index, mask & ~bit_mask};
+  endfunction
+
+  // group queue
   for (genvar entry = 0; entry < GROUPS_OUTSTANDING; entry++) begin : g_group
     logic                  entry_clock;
     logic [GROUP_BITS-1:0] value;
@@ -231,36 +252,38 @@ module srp_packer
     end
   end
 
-  // next lane of the group
-  assign remaining = lanes & ~lanes_done;
-  assign lane_bit = remaining & -remaining;
-  assign lane_is_last = remaining == lane_bit;
+  // head group register
+  // The group after the head is read from the queue ahead of time, so the queue's read mux stays off
+  // the send decision and the head is replaced at the edge on which its last word leaves.
+  assign group_load_pointer = group_read_pointer + {3'd0, group_present};
+  assign group_next = group_entry[group_load_pointer[2:0]];
+  assign next_lanes = group_next[16:9];
+  assign next_samples_minus_one = group_next[3:1];
+  assign group_waiting = group_write_pointer != group_read_pointer;
+  assign group_load = (~group_present & group_waiting) | group_finished;
 
-  always_comb begin
-    lane = 3'd0;
-    for (int index = 7; index >= 0; index--) begin
-      if (remaining[index]) begin
-        lane = 3'(index);
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_present <= 1'b0;
+    end else if (group_load) begin
+      group_present <= group_load_pointer != group_write_pointer;
     end
   end
 
-  // samples in this word
-  always_comb begin
-    if (second_word) begin
-      need = samples_minus_one - 3'd3;
-    end else if (samples_minus_one >= 3'd3) begin
-      need = 3'd4;
-    end else begin
-      need = samples_minus_one + 3'd1;
-    end
-  end
+  srp_clock_gate u_group_clock_gate (
+    .clk        (clk),
+    .enable     (group_load),
+    .test_enable(scan_en),
+    .gated_clk  (group_clock)
+  );
 
-  // a sample still in the crossbar lane register counts, and joins the word from there
-  assign arriving = lane_count[lane] + {4'd0, lane_valid[lane]};
-  assign available = arriving >= {2'b0, need};
+  always_ff @(posedge group_clock) begin
+    {lanes, row_first, word_column, samples_minus_one, last} <= group_next;
+  end
 
   // word choice
+  assign lane_is_last = lanes_after == 8'd0;
+  assign available = |(lane_bit & lane_enough);
   assign send_header = ~in_data & head_valid & fifo_room;
   assign send_event = head_event & ~event_sent;
   assign send_data = in_data & group_present & available & fifo_room;
@@ -286,20 +309,26 @@ module srp_packer
     end
   end
 
+  // next lane and samples per word
   srp_clock_gate u_lanes_clock_gate (
     .clk        (clk),
-    .enable     (send_data),
+    .enable     (group_load | send_data),
     .test_enable(scan_en),
     .gated_clk  (lanes_clock)
   );
 
   always_ff @(posedge lanes_clock or negedge rst_n) begin
     if (!rst_n) begin
-      lanes_done <= 8'd0;
+      {lane_bit, lane, lanes_after} <= '0;
+      need <= 3'd0;
+    end else if (group_load) begin
+      {lane_bit, lane, lanes_after} <= first_lane(next_lanes);
+      need <= next_samples_minus_one >= 3'd3 ? 3'd4 : next_samples_minus_one + 3'd1;
     end else if (lane_is_last) begin
-      lanes_done <= 8'd0;
+      {lane_bit, lane, lanes_after} <= first_lane(lanes);
+      need <= samples_minus_one - 3'd3;
     end else begin
-      lanes_done <= lanes_done | lane_bit;
+      {lane_bit, lane, lanes_after} <= first_lane(lanes_after);
     end
   end
 
@@ -308,7 +337,12 @@ module srp_packer
     logic [14:0] entry [LANE_DEPTH];
     logic [3:0]  write_pointer;
     logic        pop;
-    logic [4:0]  pop_count;
+    logic [4:0]  count_kept;
+    logic [4:0]  count_popped;
+    logic [4:1]  holds_kept;
+    logic [4:1]  holds_popped;
+    logic [7:0]  holds;
+    logic [7:0]  stock;
     logic [4:0]  read_after;
     logic [1:0]  row_start;
     logic [1:0]  row_next;
@@ -316,9 +350,23 @@ module srp_packer
     logic [3:0]  wrapped;
     logic [14:0] bank_word [4];
 
-    assign pop = send_data & (lane == 3'(lane_index));
-    assign pop_count = pop ? {2'b0, need} : 5'd0;
+    assign pop = send_data & lane_bit[lane_index];
     assign read_after = {1'b0, lane_read_pointer[lane_index]} + {2'b0, need};
+
+    // Both counts are formed from flops and the pop only picks one, and the stock flags (at least
+    // one to four samples held) are kept beside the count for the same reason.
+    assign count_kept = lane_count[lane_index] + {4'd0, lane_valid[lane_index]};
+    assign count_popped = count_kept - {2'b0, need};
+
+    for (genvar amount = 1; amount <= 4; amount++) begin : g_holds
+      assign holds_kept[amount] = count_kept >= 5'(amount);
+      assign holds_popped[amount] = count_popped >= 5'(amount);
+    end
+
+    // a sample still in the crossbar lane register counts, and joins the word from there
+    assign holds = {3'b000, lane_holds[lane_index], 1'b1};
+    assign stock = holds | ({8{lane_valid[lane_index]}} & {holds[6:0], 1'b1});
+    assign lane_enough[lane_index] = stock[need];
 
     for (genvar position = 0; position < LANE_DEPTH; position++) begin : g_entry
       logic        entry_clock;
@@ -343,6 +391,7 @@ module srp_packer
         write_pointer <= 4'd0;
         lane_read_pointer[lane_index] <= 4'd0;
         lane_count[lane_index] <= 5'd0;
+        lane_holds[lane_index] <= 4'd0;
       end else begin
         if (lane_valid[lane_index]) begin
           write_pointer <= (write_pointer == 4'(LANE_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
@@ -350,7 +399,8 @@ module srp_packer
         if (pop) begin
           lane_read_pointer[lane_index] <= 4'((read_after >= 5'(LANE_DEPTH)) ? read_after - 5'(LANE_DEPTH) : read_after);
         end
-        lane_count[lane_index] <= lane_count[lane_index] + {4'd0, lane_valid[lane_index]} - pop_count;
+        lane_count[lane_index] <= pop ? count_popped : count_kept;
+        lane_holds[lane_index] <= pop ? holds_popped : holds_kept;
       end
     end
 
@@ -373,14 +423,15 @@ module srp_packer
     end
 
     lane_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(lane_valid[lane_index] && lane_count[lane_index] == 5'(LANE_DEPTH) && !pop));
-    lane_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && arriving < {2'b0, need}));
+    lane_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count_kept < {2'b0, need}));
+    lane_stock: assert property (@(posedge clk) disable iff (!rst_n) !group_present || lane_enough[lane_index] == (count_kept >= {2'b0, need}));
   end
 
   // data word
   assign incoming = {lane_flag[lane], lane_sample[14*lane +: 14]};
 
   for (genvar position = 0; position < 4; position++) begin : g_chosen
-    assign chosen[position] = (lane_count[lane] > 5'(position)) ? view[lane][position] : incoming;
+    assign chosen[position] = lane_holds[lane][position + 1] ? view[lane][position] : incoming;
   end
 
   assign row = row_first + {1'b0, lane[2:1]};
@@ -429,11 +480,22 @@ module srp_packer
     end
   end
 
-  // credits go back in the cycle of the pop, since the lane buffer depth covers no more delay
-  assign lane_pop_valid = send_data;
-  assign lane_pop_lane = lane;
-  assign lane_pop_count = need;
-  assign group_done = group_finished;
+  // credit return
+  // The pops are registered because the address generator sits at the spine centre, far from the
+  // packer. Its credits come back a cycle later, which the 16-sample lane buffer covers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_pop_valid <= 1'b0;
+      lane_pop_lane <= 3'd0;
+      lane_pop_count <= 3'd0;
+      group_done <= 1'b0;
+    end else begin
+      lane_pop_valid <= send_data;
+      lane_pop_lane <= lane;
+      lane_pop_count <= need;
+      group_done <= group_finished;
+    end
+  end
 
   // queue checks
   header_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(header_push && header_stored == 4'(HEADER_DEPTH) && !header_pop));
