@@ -68,7 +68,8 @@
       "+test=ages",
       "+test=reset_alone",
       "+test=reset_sweep",
-      "+test=registers"
+      "+test=registers",
+      "+test=queue"
     ]
   },
   "spec": "doc/spec.rst",

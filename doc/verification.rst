@@ -84,36 +84,61 @@ Runs
    ======================== ====== =================================================================
    Run                      Time   Content
    ======================== ====== =================================================================
-   ``test=workload``        0.3 s  latency on an idle block in each phase of the period, then 150
+   ``test=workload``        0.2 s  latency on an idle block in each phase of the period, then 150
                                    back-to-back single-cluster 5 x 5 four-sample events with
                                    ``out_ready`` high and status reads, printing both figures
-   ``test=random seed=1``   1.0 s  360 random clusters from a pool of recent events (any window,
+   ``test=random seed=1``   0.5 s  360 random clusters from a pool of recent events (any window,
                                    centroid and sample count, 5% out of the window, gaps on
                                    ``clu_valid``) with ``out_ready`` random, toggling, patterned and
                                    held low, a sample pause, a ``MAX_AGE`` change and ring traffic
-   ``test=random seed=2``   1.0 s  as seed 1
-   ``test=random seed=3``   1.4 s  as seed 1
-   ``test=overlap``         0.3 s  overlapping windows of one event, back to back and with gaps,
+   ``test=random seed=2``   0.6 s  as seed 1
+   ``test=random seed=3``   0.4 s  as seed 1
+   ``test=overlap``         0.1 s  overlapping windows of one event, back to back and with gaps,
                                    with ``out_ready`` high and at 40%, and the second review's
                                    cases b and d
-   ``test=edges``           0.2 s  every centroid with both windows and one or eight samples, then
+   ``test=edges``           0.1 s  every centroid with both windows and one or eight samples, then
                                    overlapping corner clusters of one event under back-pressure
-   ``test=ages``            1 s    the review table's window, slot and latency cases, the second
+   ``test=ages``            0.2 s  the review table's window, slot and latency cases, the second
                                    review's case a, a job held past 128 periods, and the depth
                                    after a jump in ``smp_time`` and after a short period
    ``test=reset_alone``     0.3 s  each reset alone in mid-traffic with the first access after it,
                                    the second review's case c, and status during a core reset
-   ``test=reset_sweep``     1.3 s  resets of minimum length (core, ring, both) at each core cycle of
+   ``test=reset_sweep``     0.8 s  resets of minimum length (core, ring, both) at each core cycle of
                                    a ``MAX_AGE`` transfer and at 25 ns steps across a status read
-   ``test=registers``       0.6 s  every register, frames for other nodes, idle and done frames,
-                                   frames cut short, ``MAX_AGE`` values and their use by the core
+   ``test=registers``       1.2 s  every register, frames for other nodes, idle and done frames,
+                                   frames cut short, ``MAX_AGE`` values and their use by the core,
+                                   writes one address bit away from ``MAX_AGE`` and ``SCRATCH``, and
+                                   every unused address read once all four counters are above zero
+   ``test=queue``           0.7 s  the block filled behind ``out_ready`` held low with samples
+                                   paused, fresh clusters held and then released, and a ``MAX_AGE``
+                                   dip while the queue is full
    ======================== ====== =================================================================
 
-All ten runs take about 7 s together on this machine. The workload run gives
+All eleven runs take about 5 s together on this machine. The workload run gives
 ``FIGURE latency_cycles`` (the largest over four phases of the sample period,
 from the accepting edge to the edge after which ``out_valid`` rises) and
 ``FIGURE window_cycles`` (the largest spacing of consecutive event headers
 after the first ten events).
+
+Full queue
+==========
+
+The queue run pauses the samples, so the ages stand still and every flag is
+fixed. It then holds ``out_ready`` low and offers clusters of age 20 until
+``clu_ready`` has stayed low for 300 cycles, which is longer than the largest
+job takes, so nothing inside the block moves any more. At that point the
+window register and the 34 queue places hold the last 35 clusters taken.
+
+Fresh clusters held this way, with one, three and eight samples, must all
+come out unflagged after ``out_ready`` is released. In the second part
+``MAX_AGE`` is written to 10 while the block is full and back to 120 about 60
+cycles later. Every cluster still in the queue or the window register has seen
+its age above ``max_age`` in that time, so exactly the last 35 clusters taken
+must be flagged and every earlier one must carry an unflagged cluster header.
+This checks the sticky expired bit of each place, including the port register
+and the window register, and the number of places. The data words of the
+earlier clusters are judged by the model, which requires the flag on every word
+read after the dip.
 
 Review cases
 ============
@@ -151,11 +176,16 @@ Limits of the bench
 ===================
 
 The bench cannot inject a parity error, so the parity flag of a data word is
-never exercised. The 16-bit status counters are not run to their wrap. Data
-of flagged words are not checked, as the specification leaves them undefined.
-Decisions that the specification allows a few cycles of freedom are accepted
-either way inside that freedom, so a block that decides one period late in
-heavy traffic would pass. The runs with samples paused pin those decisions on
-an idle block. Bytes of a ring frame that was cut by a ring reset are not
-judged until the next idle cycle, because the specification does not say
-whether they are dropped.
+never exercised. A job's expiry is sticky, so the flag of a data word's first
+sample is always followed by the flags of its later samples, and a block that
+dropped only that first flag would pass. The depth of the header queue and of
+the FIFO read pipeline is not specified, so the number of clusters that a
+block held by ``out_ready`` takes in all is not judged, only the 35 places
+ahead of the coverage stage. The 16-bit status counters are not run to their
+wrap. Data of flagged words are not checked, as the specification leaves them
+undefined. Decisions that the specification allows a few cycles of freedom are
+accepted either way inside that freedom, so a block that decides one period
+late in heavy traffic would pass. The runs with samples paused pin those
+decisions on an idle block. Bytes of a ring frame that was cut by a ring reset
+are not judged until the next idle cycle, because the specification does not
+say whether they are dropped.
