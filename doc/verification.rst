@@ -189,3 +189,30 @@ late in heavy traffic would pass. The runs with samples paused pin those
 decisions on an idle block. Bytes of a ring frame that was cut by a ring reset
 are not judged until the next idle cycle, because the specification does not
 say whether they are dropped.
+
+Mutants
+=======
+
+The sign-off command's mutation check draws 30 mutants over all modules and 20
+more in control logic. With the full-queue run and the register sweep, the
+bench catches 25 of the 30 (26 are needed) and 19 of the 20. The five
+survivors change nothing that the ports can show under the specification:
+
+.. table:: Surviving mutants
+
+   ======================================================== ===================================================================
+   Mutant                                                   Why no port shows it
+   ======================================================== ===================================================================
+   first stage of the ring side's core-reset synchronizer   It differs only while the ring is in reset. After release the
+   never reset                                              status request's own synchronizer holds off any capture, and from
+                                                            the third edge both versions are in the same state.
+   row group bit inverted for group 3, lane 4               That lane is row r0 + 6, always outside the window, and the
+                                                            mutant reads row r0 - 2, also outside. Coverage selects neither.
+   bank read enable and capture valid never reset (two)     One extra macro read or capture in the first cycle of a reset.
+                                                            The crossbar takes bank data only for beats it issued.
+   data word flag of sample 0 dropped for two or more       Expiry is sticky per beat, so sample 1 is flagged whenever sample
+   samples                                                  0 is. Only a parity error on sample 0 alone would show it, and no
+                                                            legal input makes one.
+   header room sum made more conservative                   The header queue holds one entry less. Order and throughput are
+                                                            unchanged, and the specification gives no total capacity.
+   ======================================================== ===================================================================
