@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) SRP_VERILOG_FILES="$(abspath $(RTL_FILES))"
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan global_place place place_repair report-place picture ci-place check-place check-cases early clean FORCE
+.PHONY: all synth floorplan global_place place place_repair report-place picture ci-place check-place check-cases early clean cts route finish FORCE
 all: place
 
 # Content stamps: each holds the checksums of a stage's inputs and is
@@ -70,6 +70,29 @@ place_repair: $(RESULTS)/3_6_place_repair_timing.odb
 $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
 	$(ORFS) do-3_6_place_repair_timing
 
+# Clock tree, routing and finishing, each from the stage before
+CTS_INPUTS = flow/cts.mk flow/post_cts.tcl constraints/srp_flow.sdc
+ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
+	$(call content_sum,$< $(CTS_INPUTS))
+$(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE
+	$(call content_sum,$< $(ROUTE_INPUTS))
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum | $(RESULTS)/3_place.odb
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
+	$(ORFS) clean_route
+	$(ORFS) do-route
+
+finish: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
 # Reports and checks run in openroad sessions of their own
 CHECK = FLOW_HOME=$(FLOW_HOME) $(OPENROAD)
 FLOW_SETTINGS = flow/config.mk flow/synth.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk
@@ -117,3 +140,36 @@ clean:
 	rm -rf $(WORK_HOME)/*/ihp-sg13g2/srp/$(FLOW_VARIANT) $(STAMPS)
 
 FORCE:
+
+# Project checks beside the signoff command, on this variant's results
+CHECK_RESULTS := $(RESULTS)
+CHECK_LOGS := $(LOGS)
+include flow/signoff_scripts.mk
+
+SIGNOFF = signoff run signoff/srp.toml
+
+# CI: the sources, bench, coverage and mutants; the flow through global
+# placement with its checks; the early sign-off of every mode's constraints
+CI_STEPS = ci-function ci-place check-cases ci-early
+.PHONY: ci signoff ci-function ci-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-early: $(RESULTS)/3_3_place_gp.odb
+	$(SIGNOFF) --early $< --out build/signoff/ci-early
+
+# Sign-off: every stage to GDS, the whole run, then the project's own checks;
+# both run even when the first fails
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/srp || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -7,11 +7,15 @@ estimated from placement. Overflow is that of a global route of the same
 database, and area is the cell area without fill and decap. A dash marks a
 figure that the run did not reach.
 
-===  ==========================  ==================  ========  ========  ======  ========  ===  ==========
-Run  Record                      Stage reached       WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)
-===  ==========================  ==================  ========  ========  ======  ========  ===  ==========
-01   01_grid_metal5.rst          floorplan, stopped  \-        \-        \-      \-        \-   \-
-02   02_first_placement.rst      detailed placement  -7.279    -5383.45  -0.667  \-        \-   818,311
-03   03_placement_repair.rst     placement repair    -0.187    -0.78     0.000   0         \-   880,862
-04   04_early_signoff.rst        early sign-off      \-        \-        \-      \-        \-   \-
-===  ==========================  ==================  ========  ========  ======  ========  ===  ==========
+===  ===========================  ==================  ========  ========  ======  ========  ===  ==========
+Run  Record                       Stage reached       WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)
+===  ===========================  ==================  ========  ========  ======  ========  ===  ==========
+01   01_grid_metal5.rst           floorplan, stopped  \-        \-        \-      \-        \-   \-
+02   02_first_placement.rst       detailed placement  -7.279    -5383.45  -0.667  \-        \-   818,311
+03   03_placement_repair.rst      placement repair    -0.187    -0.78     0.000   0         \-   880,862
+04   04_early_signoff.rst         early sign-off      \-        \-        \-      \-        \-   \-
+05   05_events_four.rst           placement repair    -2.086    -59.17    0.002   \-        \-   755,875
+06   06_timing_driven.rst         placement repair    +0.148    0.00      -0.011  0         \-   749,287
+07   07_current_rtl.rst           detailed placement  +0.795    0.00      -0.645  \-        \-   747,467
+07   07_current_rtl.rst           placement repair    +0.767    0.00      -0.002  \-        \-   755,551
+===  ===========================  ==================  ========  ========  ======  ========  ===  ==========
