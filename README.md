@@ -8,26 +8,38 @@ banks and reads out only the crystals that trigger clusters ask for, as a
 two-macro output FIFO), built from SystemVerilog with OpenROAD-flow-scripts and
 the project's own Tcl hooks.
 
-![Placed layout](runs/srp_place.png)
+![Placed layout: banks in two columns, FIFO pair at the south-east, logic in the spine](runs/srp_place.png)
 
-**Status: not signed off.** The design is placed at full size; clock tree,
-routing, GDS and the whole sign-off run are open (see below).
+**Status: not signed off.** The full-size design is routed with no router
+violation, and its GDS is written (run 08). The sign-off command passes
+placement, macros, grid, routing, antenna, power, IR drop, size, structure,
+equivalence, RTL match, crossings, constraints, gate simulation, bench and
+coverage. Open: setup slack on the one-cycle coverage check, small hold
+misses, the clock-tree targets (the tree is the stock one, without the
+`sram_early` branch or the balanced `clk_ring` tree), slew and capacitance
+after routing, and 25 of 30 mutants caught against 26. Every open item stands
+in `signoff/pending` or `tb/pending` with its figure.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, cluster accepted to first word | 12 cycles | 10 cycles | bench workload run, `signoff --only bench` |
-| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | bench workload run |
-| Placed instances (ties apart) | about 29,000 (ceiling 58,000) | 34,085 (6,571 ties) at `EVENTS_IN_FLIGHT` = 4 | run 05 |
-| Starting utilization | 52% | 51.98% | run 05 |
-| Setup WNS after placement, slow corner | within 5% of 8.51 ns | see runs/table.rst | runs 03, 05 |
-| clk_core insertion delay | 3.0 ns | not built | |
-| Skew within a domain | 0.6 ns | not built | |
-| `sram_early` arrival, plan -1.3 ns | within 0.15 ns | not built | |
-| Hold buffers | under 8% of cell area | not built | |
-| Static IR drop | 3% per rail | not routed | |
-| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | `signoff --only coverage` |
+| Latency, cluster accepted to first word | 12 cycles | 10 cycles | bench workload run, commit a46cf4b |
+| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | bench workload run, commit a46cf4b |
+| Placed instances (ties apart) | about 29,000 (ceiling 58,000) | 34,286 (6,588 ties) at `EVENTS_IN_FLIGHT` = 4, the floor | run 07 |
+| Starting utilization | 52% | 51.96% | run 08, own utilization report |
+| Setup slack, slow corner, extracted | 0 | -1.356 ns on 9 endpoints | run 08, sign-off |
+| Hold slack, slow and fast corners | 0 | -0.041 ns (func), -1.008 ns (shift, ring output) | run 08, sign-off |
+| clk_core insertion delay | 3.0 ns | 3.95 ns (placement parasitics) | run 08, own clock report |
+| Skew within a domain | 0.6 ns | 0.48 ns func, 2.14 ns shift | run 08, own clock report |
+| `sram_early` mean, plan -1.3 ns | within 0.15 ns | +0.001 ns (not built) | run 08, own clock report |
+| Hold buffers | under 8% of cell area | 2.17% | run 08, own hold report |
+| Static IR drop | 3% per rail | 0.06%, fed at every TopMetal1 strap (a lower bound) | run 08, sign-off |
+| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | sign-off mutants |
+
+The run figures come from commit a46cf4b's RTL and flow; the clock figures
+rest on the stock tree and placement parasitics.
 
 ## Layout of the repository
 
