@@ -94,6 +94,24 @@ proc first_stage {inst} {
   return [expr {[clock_root [[$source findITerm CLK] getNet]] ne $here}]
 }
 
+# A register whose reset pin is tied has no known state after reset, so a
+# chain that ended on it would leave its scan_out unknown
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL"} {
+    return 1
+  }
+  set net [$reset getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return 1
+  }
+  return [expr {![string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc output_net {inst} {
   set q [$inst findITerm Q]
   if {[$q getNet] eq "NULL"} {
@@ -105,9 +123,13 @@ proc output_net {inst} {
 
 proc stitch {chain insts} {
   set block [ord::get_db_block]
-  for {set tries 0} {$tries < 8 && [first_stage [lindex $insts end]]} {incr tries} {
-    set insts [linsert [lrange $insts 0 end-1] end-1 [lindex $insts end]]
+  # end on the nearest register that has a reset and is no synchronizer's first stage
+  set index [expr {[llength $insts] - 1}]
+  while {$index > 0 && ([first_stage [lindex $insts $index]] || ![has_reset [lindex $insts $index]])} {
+    incr index -1
   }
+  set last [lindex $insts $index]
+  set insts [concat [lreplace $insts $index $index] [list $last]]
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach inst $insts {
