@@ -525,7 +525,10 @@ Samples enter at the west channel mouths, clusters over the spine's north end,
 the output stream leaves at the FIFO channel's east mouth, and the ring,
 clocks, resets and test ports sit over the spine's south end.
 
-The grid has Metal1 rails, Metal5 horizontal straps that also cross the macros'
-Metal4 supply pins, and TopMetal1 vertical straps, which are the block's supply
-pins. Nothing is drawn on TopMetal2, which belongs to the chip grid. Signals
+The grid has Metal1 rails, Metal5 horizontal straps over the macros that cross
+their Metal4 supply pins, and TopMetal1 vertical straps, which are the block's
+supply pins. Metal5 straps over the cell area left every band between two
+straps as a Metal1 channel that the grid generator could not repair (run 01),
+so the rails reach TopMetal1 through stacked vias and Metal5 in the cell area
+is left to signals. Nothing is drawn on TopMetal2, which belongs to the chip grid. Signals
 route on Metal1 to Metal5. Static drop is at most 3% per rail.

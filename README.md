@@ -18,7 +18,7 @@ coverage. Open: setup slack on the one-cycle coverage check, small hold
 misses, the clock-tree targets (the tree is the stock one, without the
 `sram_early` branch or the balanced `clk_ring` tree), slew and capacitance
 after routing, and 25 of 30 mutants caught against 26. Every open item stands
-in `signoff/pending` or `tb/pending` with its figure.
+in `signoff/pending` with its figure. RTL freeze is not declared yet.
 
 ## Targets
 
