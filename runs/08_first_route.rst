@@ -47,7 +47,8 @@ sram_early mean from plan                 +1.301 ns                   own clock 
 
 The sign-off groups that pass: placement, macros, grid, routing, antenna,
 power, ir, size, structure, equiv, rtl, crossings, corners, parasitics, sdc,
-constrained, exceptions, gatesim, and the function checks. The IR figure
+constrained, exceptions, gatesim, drc (the kit's main and extra rules, 1662 s)
+and lvs (505 s), and the function checks. The IR figure
 feeds the grid at every TopMetal1 strap, as the chip grid will, so the chip
 grid's own drop comes on top of it and the figure is a lower bound.
 
@@ -69,5 +70,6 @@ Causes of the misses
 * Electrical: 100 pins over slew at the slow corner and the SRAM address pins
   over their typical limit. The flow repaired slew at placement only.
 
-Not run here: DRC and LVS finished after this record was written (see the
-run table), the scan flush and X check on the final netlist, and an ECO.
+The X check failed in shift mode on this final netlist (run 09 has the
+cause and fix). Not run here: the scan flush on the final netlist, an ECO,
+and one whole sign-off run in a single command, so ``record`` is open.

@@ -11,10 +11,10 @@ the project's own Tcl hooks.
 ![Placed layout: banks in two columns, FIFO pair at the south-east, logic in the spine](runs/srp_place.png)
 
 **Status: not signed off.** The full-size design is routed with no router
-violation, and its GDS is written (run 08). The sign-off command passes
-placement, macros, grid, routing, antenna, power, IR drop, size, structure,
-equivalence, RTL match, crossings, constraints, gate simulation, bench and
-coverage. Open: setup slack on the one-cycle coverage check, small hold
+violation, and its GDS is written (run 08). The sign-off command passes DRC
+(the kit's deck, no waiver), LVS, placement, macros, grid, routing, antenna,
+power, IR drop, size, structure, equivalence, RTL match, crossings,
+constraints, gate simulation, bench and coverage, each run by group. Open: setup slack on the one-cycle coverage check, small hold
 misses, the clock-tree targets (the tree is the stock one, without the
 `sram_early` branch or the balanced `clk_ring` tree), slew and capacitance
 after routing, and 25 of 30 mutants caught against 26. Every open item stands
