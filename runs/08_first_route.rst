@@ -70,6 +70,8 @@ Causes of the misses
 * Electrical: 100 pins over slew at the slow corner and the SRAM address pins
   over their typical limit. The flow repaired slew at placement only.
 
-The X check failed in shift mode on this final netlist (run 09 has the
-cause and fix). Not run here: the scan flush on the final netlist, an ECO,
+The scan flush passed on the final netlist: all eight chains (1006 flops in
+chains 0 to 5, 1001 in chain 6, 166 ``clk_ring`` flops in chain 7) shifted
+their pattern with no wrong or unknown bit. The X check failed in shift mode
+(run 09 has the cause and fix). Not run here: an ECO,
 and one whole sign-off run in a single command, so ``record`` is open.
