@@ -69,7 +69,8 @@
       "+test=reset_alone",
       "+test=reset_sweep",
       "+test=registers",
-      "+test=queue"
+      "+test=queue",
+      "+test=capacity"
     ]
   },
   "spec": "doc/spec.rst",

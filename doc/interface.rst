@@ -10,34 +10,34 @@ Ports
 
 .. table:: Ports
 
-   ===================== ===== ====== ========== =============================================================
-   Port                  Dir   Width  Clock      Use
-   ===================== ===== ====== ========== =============================================================
-   ``clk_core``          in    1                 core clock, 8.51 ns
-   ``clk_ring``          in    1                 register ring clock, 100 ns, asynchronous to ``clk_core``
-   ``clk_scan``          in    1                 scan shift clock, 40 ns, used when ``test_mode`` is 1
-   ``rst_core_n``        in    1      async      core reset, active low
-   ``rst_ring_n``        in    1      async      ring reset, active low
-   ``test_mode``         in    1      static     1 selects ``clk_scan`` for both trees and bypasses the reset
-                                                 synchronizers
-   ``scan_en``           in    1      clk_scan   scan shift enable
-   ``scan_in[7:0]``      in    8      clk_scan   chain inputs, chain 7 for the ``clk_ring`` registers
-   ``scan_out[7:0]``     out   8      clk_scan   chain outputs
-   ``smp_valid``         in    1      clk_core   sample beat valid
-   ``smp_first``         in    1      clk_core   first beat of a period (columns 0 and 1)
-   ``smp_time[6:0]``     in    7      clk_core   period number, read on the ``smp_first`` beat
-   ``smp_data[223:0]``   in    224    clk_core   bank ``b`` in bits ``28b+27:28b``, even column low
-   ``clu_valid``         in    1      clk_core   cluster valid
-   ``clu_data[25:0]``    in    26     clk_core   cluster word
-   ``clu_ready``         out   1      clk_core   cluster ready, a register output
-   ``out_valid``         out   1      clk_core   output word valid, a register output
-   ``out_data[63:0]``    out   64     clk_core   output word, a register output
-   ``out_ready``         in    1      clk_core   output ready
-   ``ring_in_valid``     in    1      clk_ring   ring byte valid
-   ``ring_in_data[7:0]`` in    8      clk_ring   ring byte
-   ``ring_out_valid``    out   1      clk_ring   ring byte valid, one ``clk_ring`` cycle after the input
-   ``ring_out_data[7:0]`` out  8      clk_ring   ring byte
-   ===================== ===== ====== ========== =============================================================
+   ====================== ===== ====== ========== =============================================================
+   Port                   Dir   Width  Clock      Use
+   ====================== ===== ====== ========== =============================================================
+   ``clk_core``           in    1                 core clock, 8.51 ns
+   ``clk_ring``           in    1                 register ring clock, 100 ns, asynchronous to ``clk_core``
+   ``clk_scan``           in    1                 scan shift clock, 40 ns, used when ``test_mode`` is 1
+   ``rst_core_n``         in    1      async      core reset, active low
+   ``rst_ring_n``         in    1      async      ring reset, active low
+   ``test_mode``          in    1      static     1 selects ``clk_scan`` for both trees and bypasses the reset
+                                                  synchronizers
+   ``scan_en``            in    1      clk_scan   scan shift enable
+   ``scan_in[7:0]``       in    8      clk_scan   chain inputs, chain 7 for the ``clk_ring`` registers
+   ``scan_out[7:0]``      out   8      clk_scan   chain outputs
+   ``smp_valid``          in    1      clk_core   sample beat valid
+   ``smp_first``          in    1      clk_core   first beat of a period (columns 0 and 1)
+   ``smp_time[6:0]``      in    7      clk_core   period number, read on the ``smp_first`` beat
+   ``smp_data[223:0]``    in    224    clk_core   bank ``b`` in bits ``28b+27:28b``, even column low
+   ``clu_valid``          in    1      clk_core   cluster valid
+   ``clu_data[25:0]``     in    26     clk_core   cluster word
+   ``clu_ready``          out   1      clk_core   cluster ready, a register output
+   ``out_valid``          out   1      clk_core   output word valid, a register output
+   ``out_data[63:0]``     out   64     clk_core   output word, a register output
+   ``out_ready``          in    1      clk_core   output ready
+   ``ring_in_valid``      in    1      clk_ring   ring byte valid
+   ``ring_in_data[7:0]``  in    8      clk_ring   ring byte
+   ``ring_out_valid``     out   1      clk_ring   ring byte valid, one ``clk_ring`` cycle after the input
+   ``ring_out_data[7:0]`` out   8      clk_ring   ring byte
+   ====================== ===== ====== ========== =============================================================
 
 Transfers
 =========
@@ -49,6 +49,18 @@ A cluster is taken at a rising ``clk_core`` edge with ``clu_valid`` and
 fall freely, and the cluster on ``clu_data`` may change while ``clu_ready`` is
 low. Sample beats have no handshake: every beat with ``smp_valid`` high is
 written, or dropped as the specification says.
+
+While ``out_ready`` is low the block goes on taking clusters until its storage
+is full, and ``clu_ready`` then stays low. By that time it holds at least 516
+output words (one on ``out_data``, four read ahead and at least 511 in the
+FIFO) and 35 clusters ahead of the coverage stage. Clusters between the two
+wait as cluster headers and read jobs. When none of them has a crystal left to
+read, at least seven cluster headers wait there. A cluster that finds all its
+crystals already read for its event leaves only its cluster header. For
+example, a 3 x 3 cluster of one sample away from the tile edge leaves 11 words
+(event header, cluster header and nine data words) and each repeat of it
+leaves one, so an empty block with ``out_ready`` held low takes the first
+cluster and at least 547 repeats.
 
 After ``rst_core_n`` rises, the first rising ``clk_core`` edge at which
 ``clu_ready`` is high takes a cluster. ``clu_ready`` rises within 4

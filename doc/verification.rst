@@ -112,13 +112,17 @@ Runs
    ``test=queue``           0.7 s  the block filled behind ``out_ready`` held low with samples
                                    paused, fresh clusters held and then released, and a ``MAX_AGE``
                                    dip while the queue is full
+   ``test=capacity``        0.6 s  the block filled behind ``out_ready`` held low with repeats of a
+                                   cluster whose crystals are already read, offered three cycles
+                                   apart and then back to back, and the number taken compared with
+                                   the storage that the interface description gives
    ======================== ====== =================================================================
 
-All eleven runs take about 5 s together on this machine. The workload run gives
-``FIGURE latency_cycles`` (the largest over four phases of the sample period,
-from the accepting edge to the edge after which ``out_valid`` rises) and
-``FIGURE window_cycles`` (the largest spacing of consecutive event headers
-after the first ten events).
+All twelve runs take about 5 s together on this machine, after a build of about
+20 s. The workload run gives ``FIGURE latency_cycles`` (the largest over four
+phases of the sample period, from the accepting edge to the edge after which
+``out_valid`` rises) and ``FIGURE window_cycles`` (the largest spacing of
+consecutive event headers after the first ten events).
 
 Full queue
 ==========
@@ -139,6 +143,25 @@ This checks the sticky expired bit of each place, including the port register
 and the window register, and the number of places. The data words of the
 earlier clusters are judged by the model, which requires the flag on every word
 read after the dip.
+
+Storage behind a held output
+============================
+
+The capacity run checks the storage that the interface description gives for
+a block held by ``out_ready``. With samples paused, it offers a 3 x 3 cluster
+of one sample and then repeats of it until ``clu_ready`` has stayed low for 300
+cycles. The first cluster leaves 11 words and every repeat finds its nine
+crystals read and leaves only its cluster header, so at least 548 clusters
+must be taken (516 words, seven headers and 35 queue places). After
+``out_ready`` is released the model judges every word as usual. The run fills
+the block twice, first with three idle cycles between clusters and then back
+to back.
+
+The spacing matters because the room flags of the header queue and the FIFO
+are registers that also count the headers and words still on their way.
+Clusters that arrive one at a time leave both at their smallest fill, 511
+words in the FIFO and seven headers, and the block takes exactly 548. Back to
+back it takes 550, with 512 words and eight headers.
 
 Review cases
 ============
@@ -178,41 +201,52 @@ Limits of the bench
 The bench cannot inject a parity error, so the parity flag of a data word is
 never exercised. A job's expiry is sticky, so the flag of a data word's first
 sample is always followed by the flags of its later samples, and a block that
-dropped only that first flag would pass. The depth of the header queue and of
-the FIFO read pipeline is not specified, so the number of clusters that a
-block held by ``out_ready`` takes in all is not judged, only the 35 places
-ahead of the coverage stage. The 16-bit status counters are not run to their
-wrap. Data of flagged words are not checked, as the specification leaves them
-undefined. Decisions that the specification allows a few cycles of freedom are
-accepted either way inside that freedom, so a block that decides one period
-late in heavy traffic would pass. The runs with samples paused pin those
-decisions on an idle block. Bytes of a ring frame that was cut by a ring reset
-are not judged until the next idle cycle, because the specification does not
-say whether they are dropped.
+dropped only that first flag would pass. The storage behind a held output is
+judged only as the lower bound that the interface description gives, with
+clusters that leave one word each, so a block that held more would pass. The
+places of the job path are not specified and are not counted. The 16-bit status
+counters are not run to their wrap. Data of flagged words are not checked, as
+the specification leaves them undefined. Decisions that the specification
+allows a few cycles of freedom are accepted either way inside that freedom, so
+a block that decides one period late in heavy traffic would pass. The runs with
+samples paused pin those decisions on an idle block. Bytes of a ring frame that
+was cut by a ring reset are not judged until the next idle cycle, because the
+specification does not say whether they are dropped.
 
 Mutants
 =======
 
 The sign-off command's mutation check draws 30 mutants over all modules and 20
-more in control logic. With the full-queue run and the register sweep, the
-bench catches 25 of the 30 (26 are needed) and 19 of the 20. The five
-survivors change nothing that the ports can show under the specification:
+more in control logic. With the full-queue run, the register sweep and the
+capacity run, the bench catches 26 of the 30 (26 are needed) and 19 of the 20.
+The capacity run catches the mutant that adds a header in flight to the header
+room sum in every cycle. It keeps one more place in reserve, which shows only
+when headers arrive from rest, so the round with clusters three cycles apart
+sees 547 clusters taken instead of at least 548, while back to back it still
+takes 550. The four survivors change nothing that the ports can show under the
+specification:
 
 .. table:: Surviving mutants
 
    ======================================================== ===================================================================
    Mutant                                                   Why no port shows it
    ======================================================== ===================================================================
-   first stage of the ring side's core-reset synchronizer   It differs only while the ring is in reset. After release the
-   never reset                                              status request's own synchronizer holds off any capture, and from
-                                                            the third edge both versions are in the same state.
+   first stage of the ring side's core-reset synchronizer   It differs only in the first ``clk_ring`` cycle after the ring
+   never reset                                              leaves reset, where it shows the core running one edge early. The
+                                                            status request's synchronizer, reset with it, shows no request in
+                                                            that cycle, so nothing is captured, and after the second edge both
+                                                            versions are in the same state.
    row group bit inverted for group 3, lane 4               That lane is row r0 + 6, always outside the window, and the
                                                             mutant reads row r0 - 2, also outside. Coverage selects neither.
-   bank read enable and capture valid never reset (two)     One extra macro read or capture in the first cycle of a reset.
-                                                            The crossbar takes bank data only for beats it issued.
+   bank read enable and capture valid never reset (one in   One extra macro read or capture in the cycle after the core reset
+   each draw)                                               is asserted. Both registers clear at the first edge of the reset,
+                                                            and afterwards the crossbar takes bank data only for an issued
+                                                            beat, by which time the capture register holds that beat's word.
    data word flag of sample 0 dropped for two or more       Expiry is sticky per beat, so sample 1 is flagged whenever sample
    samples                                                  0 is. Only a parity error on sample 0 alone would show it, and no
                                                             legal input makes one.
-   header room sum made more conservative                   The header queue holds one entry less. Order and throughput are
-                                                            unchanged, and the specification gives no total capacity.
    ======================================================== ===================================================================
+
+The reset runs place resets of each kind at 25 ns steps across a status read
+and make the first access right after each release, which is where the first
+and third rows could show. Neither mutant is caught there.
