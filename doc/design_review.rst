@@ -11,57 +11,57 @@ listed in the verification plan.
 
 .. table:: Review findings
 
-   ==== ============================================================== ======== ================================================================ ==========================================================
-   No.  Failing case                                                   Severity Fix                                                              Covered by
-   ==== ============================================================== ======== ================================================================ ==========================================================
-   1    FIFO read takes three cycles; with a two-entry skid buffer     high     Four-entry read-ahead buffer in front of the output register     workload run (``window_cycles``); ``out_ready`` toggling
-        and ``out_ready`` off the read enable, ``out_valid`` drops                                                                                   in the back-pressure run
+   ==== ============================================================== ======== ============================================================================ ==========================================================
+   No.  Failing case                                                   Severity Fix                                                                          Covered by
+   ==== ============================================================== ======== ============================================================================ ==========================================================
+   1    FIFO read takes three cycles; with a two-entry skid buffer     high     Four-entry read-ahead buffer in front of the output register                 workload run (``window_cycles``); ``out_ready`` toggling
+        and ``out_ready`` off the read enable, ``out_valid`` drops                                                                                               in the back-pressure run
         one cycle in four, 36 cycles for a 27-word event
-   2    Headers had no path but the job queue and the read beats, so   high     Header queue from coverage to the packer, bypassed when empty;  workload run (``latency_cycles``)
+   2    Headers had no path but the job queue and the read beats, so   high     Header queue from coverage to the packer, bypassed when empty;  workload     run (``latency_cycles``)
         the event header reached ``out_valid`` at cycle 14 or 15                10 stages, 2 spare
-   3    A read of age 127 meets the write of the new period on one     high     Readable ages 1 to ``max_age`` (at most 126); age rechecked at   bench cases at ages 0, 1, ``max_age``, ``max_age`` + 1
-        word in the same cycle, with undefined, unflagged data                  most four cycles before the read reaches the macro               and 127 with samples written every cycle
-   4    Crossbar lanes 5 to 7 never carried data and every word was    medium   Beats of four rows by one word column, lane ``2i+j``              lane coverage; workload run
+   3    A read of age 127 meets the write of the new period on one     high     Readable ages 1 to ``max_age`` (at most 126); age rechecked at               bench cases at ages 0, 1, ``max_age``, ``max_age`` + 1
+        word in the same cycle, with undefined, unflagged data                  most four cycles before the read reaches the macro                           and 127 with samples written every cycle
+   4    Crossbar lanes 5 to 7 never carried data and every word was    medium   Beats of four rows by one word column, lane ``2i+j``                          lane coverage; workload run
         read twice
-   5    The 4.4 us figure is the storage depth; one period is being    medium   Usable latency given for each window size and sample count       bench case of a 5 x 5 eight-sample cluster at the oldest
-        written and a walk takes several periods                                                                                                     usable age, every word unflagged
-   6    Slots matched on the tag alone and freed only by eviction: a   high     Match on tag and sample time; free a slot when its time leaves   bench cases of a tag reused after its slot aged out and
-        tag reused 512 events later hits a stale slot                           the readable window                                              inside the window with another time
-   7    A core reset restarted the period counter, so later clusters   high     Write period from ``smp_time``; a period is readable only once   core reset in mid-traffic, then clusters for periods
-        read the wrong period with good parity                                  written since the reset                                          written before and after it
-   8    After a one-domain reset the core's configuration depended on  high     Both halves of a crossing reset by the owner's reset, released   resets of each domain alone in each cycle of a
-        earlier toggle parity, and a reset in the capture cycle left            through a synchronizer in the other domain                       configuration write and of a status read
+   5    The 4.4 us figure is the storage depth; one period is being    medium   Usable latency given for each window size and sample count                   bench case of a 5 x 5 eight-sample cluster at the oldest
+        written and a walk takes several periods                                                                                                                 usable age, every word unflagged
+   6    Slots matched on the tag alone and freed only by eviction: a   high     Match on tag and sample time; free a slot when its time leaves               bench cases of a tag reused after its slot aged out and
+        tag reused 512 events later hits a stale slot                           the readable window                                                          inside the window with another time
+   7    A core reset restarted the period counter, so later clusters   high     Write period from ``smp_time``; a period is readable only once               core reset in mid-traffic, then clusters for periods
+        read the wrong period with good parity                                  written since the reset                                                      written before and after it
+   8    After a one-domain reset the core's configuration depended on  high     Both halves of a crossing reset by the owner's reset, released               resets of each domain alone in each cycle of a
+        earlier toggle parity, and a reset in the capture cycle left            through a synchronizer in the other domain                                   configuration write and of a status read
         a mix of bits
-   9    With 7-bit times a cluster for a period not yet written was    medium   Ages above ``max_age`` (120 by default) are flagged              bench case of a cluster two periods ahead
+   9    With 7-bit times a cluster for a period not yet written was    medium   Ages above ``max_age`` (120 by default) are flagged                          bench case of a cluster two periods ahead
         sent as good data from 126 periods before
-   10   Macro input hold of up to 1.0 ns at the slow corner gave       medium   ``sram_early`` offset of 1.3 ns; registers that drive macro      sign-off hold at both corners; skew schedule script;
-        -0.26 ns with a 1.0 ns offset                                           pins within 0.1 ns of the mean                                   hold-buffer report
-   11   In shift mode the ring tree was 1 ns faster than the core      medium   ``clk_ring`` tree built to the ``clk_core`` register mean        skew script in shift mode; sign-off hold in ``shift``
+   10   Macro input hold of up to 1.0 ns at the slow corner gave       medium   ``sram_early`` offset of 1.3 ns; registers that drive macro                  sign-off hold at both corners; skew schedule script;
+        -0.26 ns with a 1.0 ns offset                                           pins within 0.1 ns of the mean                                               hold-buffer report
+   11   In shift mode the ring tree was 1 ns faster than the core      medium   ``clk_ring`` tree built to the ``clk_core`` register mean                    skew script in shift mode; sign-off hold in ``shift``
         tree, breaking skew and hold on every crossing bit
-   12   Every IHP flop has a reset pin, so ties are 4,500 to 5,000;    medium   Placed instances counted without tie, fill and decap cells      instance count at the first placement (run record)
+   12   Every IHP flop has a reset pin, so ties are 4,500 to 5,000;    medium   Placed instances counted without tie, fill and decap cells      instance     count at the first placement (run record)
         counting them would drive ``EVENTS_IN_FLIGHT`` to its floor
-   13   233 west pins need about 112 um of edge, more than one 100 um  medium   West macros 30 um in from the core edge                          floorplan check script (pin sides); global-route overflow
+   13   233 west pins need about 112 um of edge, more than one 100 um  medium   West macros 30 um in from the core edge                                      floorplan check script (pin sides); global-route overflow
         channel mouth
-   14   A cluster or job held for 128 periods looks fresh again,       high     Sticky expired bit on every queue entry, queued job and running  bench case of 32 separate 5 x 5 events about 20 periods
-        since 155 mod 128 = 27, and returns wrong samples unflagged             job, set whenever ``age(t) > max_age``                            old, and of a job held by back-pressure past 128 periods
-   15   Coverage ignored the sample count: a one-sample 3 x 3 cluster  high     Slots keep each crystal's count of samples read; a crystal is    bench case of event 5 at time 40, A at (3, 3) with one
-        made a later eight-sample cluster drop six crystals, 42                 dropped only when its count covers the request                   sample, then B at (3, 4) with eight
+   14   A cluster or job held for 128 periods looks fresh again,       high     Sticky expired bit on every queue entry, queued job and running              bench case of 32 separate 5 x 5 events about 20 periods
+        since 155 mod 128 = 27, and returns wrong samples unflagged             job, set whenever ``age(t) > max_age``                                        old, and of a job held by back-pressure past 128 periods
+   15   Coverage ignored the sample count: a one-sample 3 x 3 cluster  high     Slots keep each crystal's count of samples read; a crystal is                bench case of event 5 at time 40, A at (3, 3) with one
+        made a later eight-sample cluster drop six crystals, 42                 dropped only when its count covers the request                               sample, then B at (3, 4) with eight
         samples lost without a flag
-   16   ``rst_ring_n`` alone changed the core's ``max_age`` between    high     Each reset reaches the other domain through two flops and acts   bench case of ``rst_ring_n`` asserted just before a
+   16   ``rst_ring_n`` alone changed the core's ``max_age`` between    high     Each reset reaches the other domain through two flops and acts               bench case of ``rst_ring_n`` asserted just before a
         ``clk_core`` edges, so header, bitmap and job could disagree            there as a synchronous clear of the crossing's copy             ``clk_core`` edge while clusters flow
         and the packer could wait forever
-   17   Replacing the oldest allocation evicted an event that was      high     Least recently used replacement; the guarantee is stated as at   bench case of the sequence A, B, A, C, ... A, I, A
+   17   Replacing the oldest allocation evicted an event that was      high     Least recently used replacement; the guarantee is stated as at               bench case of the sequence A, B, A, C, ... A, I, A
         used one cluster earlier when only two events interleave                most ``EVENTS_IN_FLIGHT`` - 1 other events between two clusters
-   18   Two group buffers in the packer give 44 cycles per 5 x 5       high     Lane buffer of 16 samples per lane with a credit per sample;      workload run (``window_cycles``)
-        event, because each buffer is held through the read latency            27 cycles per event in the RTL for either column parity
+   18   Two group buffers in the packer give 44 cycles per 5 x 5       high     Lane buffer of 16 samples per lane with a credit per sample;                  workload run (``window_cycles``)
+        event, because each buffer is held through the read latency             27 cycles per event in the RTL for either column parity
         and small groups send fewer words than they take beats
-   19   A flagged cluster for a future period took a slot that was     low      Flagged clusters look up but never allocate                      bench case of a cluster two periods ahead, repeated
+   19   A flagged cluster for a future period took a slot that was     low      Flagged clusters look up but never allocate                                  bench case of a cluster two periods ahead, repeated
         freed in the next cycle, so the slot table churned
-   20   A break in ``smp_time`` numbering made ages meaningless        medium   Depth returns to 0 at a break, so nothing is readable until      core reset case (depth from zero); random traffic
+   20   A break in ``smp_time`` numbering made ages meaningless        medium   Depth returns to 0 at a break, so nothing is readable until                  core reset case (depth from zero); random traffic
                                                                                 two consecutive periods are written
-   21   A capture that coincides with a reset's assertion may take a   low      ``MAX_AGE`` above 126 is read as 126; status reads in the 3      one-domain reset cases in each cycle of a crossing
-        mix of old and reset bits, and a mixed ``max_age`` of 127              cycles after the assertion are stated as undefined
+   21   A capture that coincides with a reset's assertion may take a   low      ``MAX_AGE`` above 126 is read as 126; status reads in the 3                  one-domain reset cases in each cycle of a crossing
+        mix of old and reset bits, and a mixed ``max_age`` of 127               cycles after the assertion are stated as undefined
         would reopen row 3
-   22   Data words carry no bit to tell the two words of a crystal     low      The specification fixes the order: first words of a group, then   overlapping-window and eight-sample bench cases
+   22   Data words carry no bit to tell the two words of a crystal     low      The specification fixes the order: first words of a group, then               overlapping-window and eight-sample bench cases
         apart when ``n > 4``                                                    second words, in lane order
-   ==== ============================================================== ======== ================================================================ ==========================================================
+   ==== ============================================================== ======== ============================================================================ ==========================================================

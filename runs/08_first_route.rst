@@ -25,25 +25,25 @@ The tree and the two repairs::
 Figures
 -------
 
-========================================  ==========================  ===============================
-Figure                                    Value                       Source
-========================================  ==========================  ===============================
-Setup slack, func, slow                   -1.356 ns (9 endpoints)     sign-off slack
-Setup slack, flow's own repair            +0.028 ns                   global-route repair log
+========================================  ===========================  ===============================
+Figure                                    Value                        Source
+========================================  ===========================  ===============================
+Setup slack, func, slow                   -1.356 ns (9 endpoints)      sign-off slack
+Setup slack, flow's own repair            +0.028 ns                    global-route repair log
 Hold slack, worst over modes and corners  -1.008 ns (shift, ring out)  sign-off slack
-Hold slack, func, fast                    -0.024 ns (14 endpoints)    sign-off slack
-Router violations, opens, shorts          0                           sign-off routing
-Antenna violations                        0                           sign-off antenna
-Static IR drop                            0.06%                       sign-off ir
-Power on the workload                      91.4 mW (55.3 in macros)   sign-off power
-Placed cells, all kinds                   45,774                      sign-off placement
-Cell area                                 899,951 um2                 sign-off placement
-Starting utilization                      51.96%                      own util report
-Hold cells                                2.17% of cell area          own hold report
-clk_core insertion delay, late            3.954 ns                    own clock report, on 4_cts
-Skew in shift mode                        2.140 ns                    own clock report, on 4_cts
-sram_early mean from plan                 +1.301 ns                   own clock report, on 4_cts
-========================================  ==========================  ===============================
+Hold slack, func, fast                    -0.024 ns (14 endpoints)     sign-off slack
+Router violations, opens, shorts          0                            sign-off routing
+Antenna violations                        0                            sign-off antenna
+Static IR drop                            0.06%                        sign-off ir
+Power on the workload                      91.4 mW (55.3 in macros)    sign-off power
+Placed cells, all kinds                   45,774                       sign-off placement
+Cell area                                 899,951 um2                  sign-off placement
+Starting utilization                      51.96%                       own util report
+Hold cells                                2.17% of cell area           own hold report
+clk_core insertion delay, late            3.954 ns                     own clock report, on 4_cts
+Skew in shift mode                        2.140 ns                     own clock report, on 4_cts
+sram_early mean from plan                 +1.301 ns                    own clock report, on 4_cts
+========================================  ===========================  ===============================
 
 The sign-off groups that pass: placement, macros, grid, routing, antenna,
 power, ir, size, structure, equiv, rtl, crossings, corners, parasitics, sdc,
