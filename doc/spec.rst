@@ -346,17 +346,17 @@ own clock edges.
 
 .. table:: A reset of one domain alone
 
-   ================== ===================================================== ======================================================
-   Reset              Core domain                                           Ring domain
-   ================== ===================================================== ======================================================
-   ``rst_core_n``     queues, slots, jobs, FIFO and counters cleared;       status copy cleared to zero within 3 ``clk_ring``
-                      ``W`` and ``D`` cleared, so no period is readable     cycles of the assertion, and a fresh snapshot arrives
-                      until one full period and the next ``smp_first``      within 1 us of the core's release
+   ================== ============================================================== ======================================================
+   Reset              Core domain                                                    Ring domain
+   ================== ============================================================== ======================================================
+   ``rst_core_n``     queues, slots, jobs, FIFO and counters cleared;                status copy cleared to zero within 3 ``clk_ring``
+                      ``W`` and ``D`` cleared, so no period is readable              cycles of the assertion, and a fresh snapshot arrives
+                      until one full period and the next ``smp_first``               within 1 us of the core's release
                       have been written; ``clu_ready`` and ``out_valid``
                       low; samples ignored; ``MAX_AGE`` copy kept
    ``rst_ring_n``     keeps working; its ``MAX_AGE`` copy returns to 120   registers to reset values; ``ring_out_valid`` low;
-                      within 3 ``clk_core`` cycles of the assertion         frames in transit are lost
-   ================== ===================================================== ======================================================
+                      within 3 ``clk_core`` cycles of the assertion                  frames in transit are lost
+   ================== ============================================================== ======================================================
 
 Clusters and words that were inside the core when ``rst_core_n`` was asserted
 are lost. In the up to 3 cycles between a reset's assertion and the
@@ -423,6 +423,16 @@ registers that drive macro pins are also kept within 0.1 ns of the mean. The
 write and address paths into the macros give up the same 1.3 ns. In shift
 mode both trees carry ``clk_scan``, so the ``clk_ring`` tree is built to the
 ``clk_core`` register mean arrival.
+
+The tree builder balances the registers and clock gates only, since the SRAM
+clock pins are taken off the net before it runs. Afterwards each facing pair
+of macros gets a buffered line of its own from the ``clk_core`` root, with a
+``sg13g2_buf_16`` every 450 um, and small buffers ahead of the line bring its
+pins to the planned arrival. The ``clk_ring`` root gets small buffers in the
+same way until its registers, under ``clk_scan``, arrive at the ``clk_core``
+register mean. The offsets are measured on the placed tree at the slow corner,
+so the routed figures of the schedule can differ from the plan by the wire
+difference (runs table).
 
 .. table:: Timing budget at the slow corner
 
@@ -507,6 +517,16 @@ counted 39,101 placed instances without tie, fill and decap cells (run 02),
 and the coverage stage alone was 13,500 cells of the synthesized netlist. The
 instance count falls as the slots are removed, so ``EVENTS_IN_FLIGHT`` is set
 to its floor of 4, the value that comes nearest the planned 29,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8cfe1b7, with ``EVENTS_IN_FLIGHT`` = 4. At that
+commit synthesis gives 554,668 um2 of standard cells (ABC's buffers removed)
+and 1,506,501 um2 of macros, which at 52% sets the core to 1746.24 x
+2271.78 um, and placement counts 34,286 instances without its 6,588 tie cells
+(run 07). A later RTL change needs a reason from a report, a review finding or
+a failing test, and is listed in the runs table.
 
 Floorplan
 ---------

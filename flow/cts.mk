@@ -1,10 +1,15 @@
 # Clock tree
 
-# The kit's fanout limit of 8 also binds clock buffers
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The kit's fanout limit of 8 also binds clock buffers. Clock gates count as
+# macro sinks, which the tree builder would otherwise cluster four at a time
+# over 1.4 mm; their branch then ran 0.7 ns longer than the registers' and
+# took 90 delay buffers to balance (run 10).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers 300 -sink_clustering_size 8 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 150
 
 # Port budgets follow the built tree, so timing repair waits for the SDC to be read again
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SRP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(SRP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03

@@ -1,7 +1,157 @@
-# Port budgets count from the registers' mean clock arrival, which exists only
-# now: read the constraints again on the built tree, then repair and legalize
+# SRAM branch and clk_ring delay on the built tree, then the constraints
+# against the final mean arrivals, timing repair and legalization
+
+source $::env(SRP_FLOW)/clock_procs.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tolerance 0.05
+
+# Offsets of the skew schedule at the slow corner, in ns from the clk_core register mean
+set sram_offset -1.3
+set ring_offset 0.0
+
+# Clock roots
+# The tree builder leaves each clock mux at the centre of its tree, a
+# millimetre from the south pins, with the port's wire unbuffered and seven
+# loads on the mux. A strong buffer drives each pin's wire, and another
+# one takes the mux's loads.
+foreach port {clk_core clk_ring clk_scan} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$pin_box yMax] / double($dbu) + 10.0}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $port] -location [list $x $y] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
+set core_root [srp_clock::insert_after_driver [[$block findInst u_clock_mux_core.u_cell] findITerm X] sg13g2_buf_16 clock_root]
+set ring_root [srp_clock::insert_after_driver [[$block findInst u_clock_mux_ring.u_cell] findITerm X] sg13g2_buf_16 clock_root]
+
+# Arrivals on the built tree
+set_propagated_clock [all_clocks]
+srp_clock::update
+set core_pins [srp_clock::register_pins clk_core]
+lassign [srp_clock::mean_arrival $core_pins clk_core] core_mean core_min core_max
+puts [format "srp: clk_core registers %d, mean %.3f ns, %.3f to %.3f" [llength $core_pins] $core_mean $core_min $core_max]
+
+# SRAM clock pins in groups of facing pairs
+# Pins within 150 um of a group's first pin share its leaf buffer, at most 8 of them.
+set groups {}
+foreach entry $::srp_sram_clock_pins {
+  set iterm [lindex $entry 0]
+  lassign [$iterm getAvgXY] -> x y
+  set placed 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] gx gy members
+    if {abs($x - $gx) + abs($y - $gy) < 150 * $dbu && [llength $members] < 8} {
+      lappend members $iterm
+      lset groups $index [list $gx $gy $members]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list $x $y [list $iterm]]
+  }
+}
+
+# One buffered line from the clk_core root to each group
+# The line runs along the spine at the root's x, then along the group's channel,
+# with a buffer every 450 um; the first buffer stays at the root, and the
+# trim cells go in ahead of it.
+set root_iterm [$core_root findITerm X]
+set root_net [$root_iterm getNet]
+lassign [$root_iterm getAvgXY] -> root_x root_y
+set spacing [expr {450 * $dbu}]
+set heads {}
+foreach group $groups {
+  lassign $group -> -> members
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] -> x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set leaf_x [expr {$sum_x / [llength $members]}]
+  set leaf_y [expr {$sum_y / [llength $members]}]
+  set rise [expr {abs($leaf_y - $root_y)}]
+  set run [expr {abs($leaf_x - $root_x)}]
+  set length [expr {$rise + $run}]
+  set stages [expr {max(1, int(ceil(double($length) / $spacing)))}]
+
+  set net $root_net
+  set head ""
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set along [expr {double($length) * $stage / $stages}]
+    if {$along <= $rise} {
+      set x $root_x
+      set y [expr {$root_y + ($leaf_y > $root_y ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$root_x + ($leaf_x > $root_x ? 1 : -1) * ($along - $rise)}]
+      set y $leaf_y
+    }
+    set buffer [srp_clock::add_buffer sg13g2_buf_16 sram_clock [expr {$x / $dbu}] [expr {$y / $dbu}] $net]
+    set net [[$buffer findITerm X] getNet]
+    if {$head eq ""} {
+      set head $buffer
+    }
+  }
+  foreach iterm $members {
+    $iterm connect $net
+  }
+  lappend heads [list $head $members]
+  puts [format "srp: SRAM group of %d pins at (%.0f, %.0f), %d stages over %.0f um" \
+    [llength $members] [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}] $stages [expr {double($length) / $dbu}]]
+}
+
+# Trim delays: small buffers, since the delay cells' slow edges would break the clock slew limit
+proc trim {load_iterm pins clock target prefix} {
+  upvar tolerance tolerance
+  srp_clock::update
+  set now [lindex [srp_clock::mean_arrival $pins $clock] 0]
+  set step 0.1
+  for {set round 0} {$round < 6 && $target - $now > $tolerance} {incr round} {
+    set count [expr {max(1, int(round(($target - $now) / $step)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      srp_clock::insert_before_load $load_iterm sg13g2_buf_2 $prefix
+    }
+    srp_clock::update
+    set after [lindex [srp_clock::mean_arrival $pins $clock] 0]
+    if {$after - $now < 0.005} {
+      utl::error FLW 933 "$count buffers in front of $prefix add no delay"
+    }
+    set step [expr {($after - $now) / $count}]
+    set now $after
+  }
+  return $now
+}
+
+# SRAM groups to the register mean less the offset
+set sram_target [expr {$core_mean + $sram_offset}]
+foreach entry $heads {
+  lassign $entry head members
+  set pins {}
+  foreach iterm $members {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set arrival [trim [$head findITerm A] $pins clk_core $sram_target sram_trim]
+  puts [format "srp: SRAM group at %.3f ns, planned %.3f" $arrival $sram_target]
+}
+
+# clk_ring tree to the clk_core register mean, so that shift mode is one domain
+set ring_pins [srp_clock::register_pins clk_ring]
+set ring_target [expr {[lindex [srp_clock::mean_arrival $core_pins clk_scan] 0] + $ring_offset}]
+set arrival [trim [$ring_root findITerm A] $ring_pins clk_scan $ring_target ring_trim]
+puts [format "srp: clk_ring registers under clk_scan at %.3f ns, planned %.3f" $arrival $ring_target]
+
+# New cells onto legal sites
+detailed_placement
+
+# Constraints against the final mean arrivals, then repair
 set ::clock_tree_built 1
 read_sdc $::env(SRP_ROOT)/constraints/srp_flow.sdc
-estimate_parasitics -placement
+srp_clock::update
+lassign [srp_clock::mean_arrival $core_pins clk_core] core_mean core_min core_max
+puts [format "srp: after legalization, clk_core registers mean %.3f ns, %.3f to %.3f" $core_mean $core_min $core_max]
 repair_timing_helper
 detailed_placement

@@ -66,10 +66,12 @@ proc write_arrivals {kind pins} {
 }
 
 if {$::env(CLOCK_ARRIVALS)} {
-  # Register clock pins, clock gates left out since they are part of the tree
+  # Register clock pins, clock gates left out since they are part of the
+  # tree, and SRAM macros since the schedule judges them as a group of their own
   set registers {}
   foreach pin [all_registers -clock_pins] {
-    if {![regexp {^sg13g2_s?lgcp} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^sg13g2_s?lgcp} [get_property $cell ref_name]] && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       lappend registers $pin
     }
   }
