@@ -50,18 +50,19 @@ ctsE     300 um          without                 2.815 (2.570 to 3.189)
 ctsF     300 um          gates clustered 8/150   2.593 (2.400 to 3.005)
 ctsG     300 um          as ctsF, lines 450 um   2.593 (2.400 to 3.005)
 ctsH     300 um          lines from the mux      2.852 (2.660 to 3.266)
+ctsI     300 um          as ctsG, lines 800 um   2.593 (2.400 to 3.005)
 =======  ==============  ======================  =============================
 
-=================================  ============  ===========  ========
-Figure (ctsE, own clock report)    Run 08 tree   ctsE         Limit
-=================================  ============  ===========  ========
-clk_core insertion, late max       3.954 ns      3.229 ns     3.0 ns
-clk_core skew (midway)             0.484 ns      0.590 ns     0.6 ns
-clk_scan skew in shift             2.140 ns      0.590 ns     0.6 ns
-sram_early mean from plan          +1.301 ns     +0.104 ns    0.15 ns
-Macro drivers off plan by >0.1 ns  152 of 414    29 of 414    0
-Hold buffers after the tree        1009          270          \-
-=================================  ============  ===========  ========
+=================================  ============  ===========  ===========  ========
+Figure (own clock report)          Run 08 tree   ctsE         ctsG         Limit
+=================================  ============  ===========  ===========  ========
+clk_core insertion, late max       3.954 ns      3.229 ns     3.044 ns     3.0 ns
+clk_core skew (midway)             0.484 ns      0.590 ns     0.575 ns     0.6 ns
+clk_scan skew in shift             2.140 ns      0.590 ns     0.575 ns     0.6 ns
+sram_early mean from plan          +1.301 ns     +0.104 ns    +0.199 ns    0.15 ns
+Macro drivers off plan by >0.1 ns  152 of 414    29 of 414    149 of 414   0
+Hold buffers after the tree        1009          270          \-           \-
+=================================  ============  ===========  ===========  ========
 
 In ctsE the insertion delay was still 0.23 ns over. The latest registers
 were the 79 sample port registers at the west edge. Their leaf buffer hangs on
@@ -79,10 +80,15 @@ The SRAM lines then arrived late for the earlier mean: 1.342 to 1.675 ns
 against 1.250, since trim cells can only add delay. A buffer every 450 um
 instead of 300 gained 0.08 ns (ctsG). Driving the lines from the mux output,
 ahead of the root buffer, loaded the mux and moved everything 0.26 ns later
-(ctsH), so the lines stay behind the root buffer. ctsG's settings are the ones
+(ctsH), so the lines stay behind the root buffer. A buffer every 800 um (ctsI) gained
+only 0.03 to 0.09 ns more, since most of a line's delay is the root's 0.81 ns,
+and left 800 um of wire on one buffer, so ctsG's settings are the ones
 committed. Its SRAM group mean is about 0.18 ns late against the plan on
 placement parasitics, which is more than the 0.15 ns allowed. The routed figure
 is in the sign-off run's record.
+
+Neither kind of tree meets every target. ctsE meets the ``sram_early``
+plan, and ctsG comes nearest the insertion limit with the better skew.
 
 Not checked here: routed parasitics, the fast corner and the clock slew. The
 clock report was also changed so that the SRAM pins count only in their
