@@ -71,7 +71,7 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
 	$(ORFS) do-3_6_place_repair_timing
 
 # Clock tree, routing and finishing, each from the stage before
-CTS_INPUTS = flow/cts.mk flow/post_cts.tcl constraints/srp_flow.sdc
+CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_procs.tcl constraints/srp_flow.sdc
 ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 	$(call content_sum,$< $(CTS_INPUTS))
@@ -89,7 +89,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum | $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
 
 finish: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.gds $(RESULTS)/6_final.odb &: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
@@ -141,10 +141,16 @@ clean:
 
 FORCE:
 
-# Project checks beside the signoff command, on this variant's results
-CHECK_RESULTS := $(RESULTS)
-CHECK_LOGS := $(LOGS)
+# Timing and electrical ECO on the routed database, as the variant base_eco
+include flow/eco.mk
+
+# Project checks beside the signoff command, and the hand-off views, on the
+# ECO's results
+CHECK_RESULTS := $(ECO_RESULTS)
+CHECK_LOGS := $(LOGS) $(ECO_LOGS)
 include flow/signoff_scripts.mk
+VIEWS_RESULTS := $(ECO_RESULTS)
+include flow/views.mk
 
 SIGNOFF = signoff run signoff/srp.toml
 
@@ -166,10 +172,10 @@ ci-function:
 ci-early: $(RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) --early $< --out build/signoff/ci-early
 
-# Sign-off: every stage to GDS, the whole run, then the project's own checks;
-# both run even when the first fails
-signoff: $(RESULTS)/6_final.gds
+# Sign-off: every stage to GDS and the ECO, the whole run with its record,
+# then the project's own checks; both run even when the first fails
+signoff: $(ECO_RESULTS)/6_final.gds
 	@status=0; \
-	$(SIGNOFF) --out build/signoff/srp || status=1; \
+	$(SIGNOFF) --record --out build/signoff/srp || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

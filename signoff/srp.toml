@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/srp/base"
+results = "build/flow/results/ihp-sg13g2/srp/base_eco"
 stage = "6_final"
 
 [files]
