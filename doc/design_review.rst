@@ -17,7 +17,7 @@ listed in the verification plan.
    1    FIFO read takes three cycles; with a two-entry skid buffer     high     Four-entry read-ahead buffer in front of the output register                 workload run (``window_cycles``); ``out_ready`` toggling
         and ``out_ready`` off the read enable, ``out_valid`` drops                                                                                               in the back-pressure run
         one cycle in four, 36 cycles for a 27-word event
-   2    Headers had no path but the job queue and the read beats, so   high     Header queue from coverage to the packer, bypassed when empty;  workload     run (``latency_cycles``)
+   2    Headers had no path but the job queue and the read beats, so   high     Header queue from coverage to the packer, bypassed when empty;               workload run (``latency_cycles``)
         the event header reached ``out_valid`` at cycle 14 or 15                10 stages, 2 spare
    3    A read of age 127 meets the write of the new period on one     high     Readable ages 1 to ``max_age`` (at most 126); age rechecked at               bench cases at ages 0, 1, ``max_age``, ``max_age`` + 1
         word in the same cycle, with undefined, unflagged data                  most four cycles before the read reaches the macro                           and 127 with samples written every cycle
@@ -38,7 +38,7 @@ listed in the verification plan.
         -0.26 ns with a 1.0 ns offset                                           pins within 0.1 ns of the mean                                               hold-buffer report
    11   In shift mode the ring tree was 1 ns faster than the core      medium   ``clk_ring`` tree built to the ``clk_core`` register mean                    skew script in shift mode; sign-off hold in ``shift``
         tree, breaking skew and hold on every crossing bit
-   12   Every IHP flop has a reset pin, so ties are 4,500 to 5,000;    medium   Placed instances counted without tie, fill and decap cells      instance     count at the first placement (run record)
+   12   Every IHP flop has a reset pin, so ties are 4,500 to 5,000;    medium   Placed instances counted without tie, fill and decap cells                   instance count at the first placement (run record)
         counting them would drive ``EVENTS_IN_FLIGHT`` to its floor
    13   233 west pins need about 112 um of edge, more than one 100 um  medium   West macros 30 um in from the core edge                                      floorplan check script (pin sides); global-route overflow
         channel mouth

@@ -354,7 +354,7 @@ own clock edges.
                       until one full period and the next ``smp_first``               within 1 us of the core's release
                       have been written; ``clu_ready`` and ``out_valid``
                       low; samples ignored; ``MAX_AGE`` copy kept
-   ``rst_ring_n``     keeps working; its ``MAX_AGE`` copy returns to 120   registers to reset values; ``ring_out_valid`` low;
+   ``rst_ring_n``     keeps working; its ``MAX_AGE`` copy returns to 120             registers to reset values; ``ring_out_valid`` low;
                       within 3 ``clk_core`` cycles of the assertion                  frames in transit are lost
    ================== ============================================================== ======================================================
 
