@@ -174,8 +174,11 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 
 # Sign-off: every stage to GDS and the ECO, the whole run with its record,
 # then the project's own checks; both run even when the first fails
-signoff: $(ECO_RESULTS)/6_final.gds
+# (SIGNOFF_FROM=finish signs off the routed database without the ECO)
+SIGNOFF_FROM ?= eco
+SIGNOFF_RESULTS = $(if $(filter finish,$(SIGNOFF_FROM)),$(RESULTS),$(ECO_RESULTS))
+signoff: $(SIGNOFF_RESULTS)/6_final.gds
 	@status=0; \
-	$(SIGNOFF) --record --out build/signoff/srp || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) -D results=$(SIGNOFF_RESULTS) --record --out build/signoff/srp || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(SIGNOFF_RESULTS) || status=1; \
 	exit $$status
