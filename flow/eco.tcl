@@ -5,6 +5,9 @@ proc elapsed {} {
   format "%.1f min" [expr {([clock seconds] - $::block_start) / 60.0}]
 }
 
+# The router writes its markers here, which a clean build has not made yet
+file mkdir $::env(REPORTS_DIR)
+
 # Libraries, database and constraints
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {

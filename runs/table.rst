@@ -20,4 +20,6 @@ Run  Record                       Stage reached       WNS (ns)  TNS (ns)  Hold  
 07   07_current_rtl.rst           placement repair    +0.767    0.00      -0.002  \-        \-   755,551
 08   08_first_route.rst           routed, sign-off    -1.356    -2.17     -1.008  0         0    899,951
 09   09_scan_chain_ends.rst       global placement    \-        \-        \-      \-        \-   \-
+10   10_clock_tree.rst            clock tree          \-        \-        \-      0         \-   \-
+11   11_clean_signoff.rst         routed, sign-off    -0.293    -0.61     -0.075  0         0    868,455
 ===  ===========================  ==================  ========  ========  ======  ========  ===  ==========

@@ -1,5 +1,5 @@
-# Placement picture from a DEF, rendered by KLayout:
-# klayout -zz -r scripts/layout_picture.py -rd layout=X.def -rd lefs="TECH CELLS MACROS" -rd out=X.png -rd width=600 -rd height=760
+# Placement or routing picture from a DEF, rendered by KLayout:
+# klayout -zz -r scripts/layout_picture.py -rd layout=X.def -rd lefs="TECH CELLS MACROS" -rd out=X.png -rd width=600 -rd height=760 [-rd wires=1]
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -23,13 +23,15 @@ for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("RM_"):
         top.shapes(macros).insert(instance.bbox())
-    elif name.startswith("sg13g2_"):
+    elif name.startswith("sg13g2_") and not name.startswith(("sg13g2_fill", "sg13g2_decap")):
         top.shapes(cells).insert(instance.bbox())
 top.clear_insts()
 view.add_missing_layers()
 
 # Keep only the die outline, the instance boxes and the signal pins
 colors = {"macros": 0x8898a8, "cells": 0x2050b0, "OUTLINE": 0x000000}
+if "wires" in globals() and wires == "1":
+    colors.update({"Metal2": 0xe0a0a0, "Metal3": 0xa0d0a0, "Metal4": 0xa0b0e0, "Metal5": 0xd8c080})
 for index in design.layer_indexes():
     name = design.get_info(index).name
     if name not in colors and not (name.endswith(".PIN") and not name.startswith("TopMetal")):

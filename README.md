@@ -8,38 +8,47 @@ banks and reads out only the crystals that trigger clusters ask for, as a
 two-macro output FIFO), built from SystemVerilog with OpenROAD-flow-scripts and
 the project's own Tcl hooks.
 
-![Placed layout: banks in two columns, FIFO pair at the south-east, logic in the spine](runs/srp_place.png)
+![Routed layout: banks in two columns, FIFO pair at the south-east, logic in the spine](runs/srp_routed.png)
 
-**Status: not signed off.** The full-size design is routed with no router
-violation, and its GDS is written (run 08). The sign-off command passes DRC
-(the kit's deck, no waiver), LVS, placement, macros, grid, routing, antenna,
-power, IR drop, size, structure, equivalence, RTL match, crossings,
-constraints, gate simulation, bench and coverage, each run by group. Open: setup slack on the one-cycle coverage check, small hold
-misses, the clock-tree targets (the tree is the stock one, without the
-`sram_early` branch or the balanced `clk_ring` tree), slew and capacitance
-after routing, and 25 of 30 mutants caught against 26. Every open item stands
-in `signoff/pending` with its figure. RTL freeze is not declared yet.
+**Status: not signed off.** A clean checkout was rebuilt to GDS with the
+project's clock tree, routing with no overflow and no router violation, and
+the whole sign-off run in both modes with its record, on the routed database
+(`make finish`, then `make signoff SIGNOFF_FROM=finish`, run 11). The ECO
+stage (`make eco`) is not in that result: on this database it met hold and
+most electrical limits but left setup worse after rerouting, and it stopped
+in its third round. What the run leaves open stands in `signoff/pending` with
+its figure. The sign-off verdict of run 11 is SIGNOFF OPEN: 26 groups pass (DRC and LVS
+among them) and slack, clocks and electrical are open.
+RTL freeze is declared at commit 8cfe1b7 (specification, section RTL freeze).
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, cluster accepted to first word | 12 cycles | 10 cycles | bench workload run, commit a46cf4b |
-| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | bench workload run, commit a46cf4b |
+| Latency, cluster accepted to first word | 12 cycles | 10 cycles | bench workload run |
+| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | bench workload run |
 | Placed instances (ties apart) | about 29,000 (ceiling 58,000) | 34,286 (6,588 ties) at `EVENTS_IN_FLIGHT` = 4, the floor | run 07 |
-| Starting utilization | 52% | 51.96% | run 08, own utilization report |
-| Setup slack, slow corner, extracted | 0 | -1.356 ns on 9 endpoints | run 08, sign-off |
-| Hold slack, slow and fast corners | 0 | -0.041 ns (func), -1.008 ns (shift, ring output) | run 08, sign-off |
-| clk_core insertion delay | 3.0 ns | 3.95 ns (placement parasitics) | run 08, own clock report |
-| Skew within a domain | 0.6 ns | 0.48 ns func, 2.14 ns shift | run 08, own clock report |
-| `sram_early` mean, plan -1.3 ns | within 0.15 ns | +0.001 ns (not built) | run 08, own clock report |
-| Hold buffers | under 8% of cell area | 2.17% | run 08, own hold report |
-| Static IR drop | 3% per rail | 0.06%, fed at every TopMetal1 strap (a lower bound) | run 08, sign-off |
+| Starting utilization | 52% | 51.96% | run 11, own utilization report |
+| Hold buffers | under 8% of cell area | 0.73% (390 cells) | run 11, own hold report |
+| Static IR drop | 3% per rail | passes, fed at every TopMetal1 pin shape (a lower bound) | run 11, sign-off |
+| Power on the workload | \- | 85.5 mW | run 11, sign-off |
+| Setup slack, slow corner, extracted | 0 | -0.293 ns on 3 of 15,171 endpoints | run 11, sign-off |
+| Hold slack, slow and fast corners | 0 | -0.075 ns (shift mode, ring snapshot and `ring_in_valid`); func met | run 11, sign-off |
+| clk_core insertion delay, late | 3.0 ns | 2.724 ns | run 11, own clock report on the routed SPEF |
+| Skew within a domain | 0.6 ns | 0.450 ns func, 0.541 ns shift | run 11, own clock report |
+| `sram_early` mean, plan -1.3 ns | within 0.15 ns | -1.101 ns (0.199 late) | run 11, own clock report |
+| Registers driving macro pins | within 0.1 ns of the mean | 91 of 414 outside (worst -0.161 ns) | run 11, own clock report |
 | RTL line and branch coverage | 90% | 100% lines, 99.3% branches | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 | sign-off mutants |
+| Slew, capacitance, fanout | kit limits | 66 slew, 6 capacitance, 9 fanout misses at the slow corner | run 11, sign-off |
+| Clock-pin slew, typical | 150 ps | 156 ps on 2 of 7,203 pins | run 11, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | run 11, sign-off |
 
-The run figures come from commit a46cf4b's RTL and flow; the clock figures
-rest on the stock tree and placement parasitics.
+Run 11's flow stages come from commit b342233 and its sign-off from bb04c1e,
+which differ only in documents, `signoff/pending` and the `signoff` target.
+
+The bench figures hold for every commit since a46cf4b, since the RTL has not
+changed since 8cfe1b7. The clock figures of earlier runs and their causes are
+in runs/10_clock_tree.rst.
 
 ## Layout of the repository
 
@@ -48,10 +57,10 @@ rest on the stock tree and placement parasitics.
 | `rtl/` | the RTL, one module per file (`design.json` lists them) |
 | `tb/`, `model/` | self-checking testbench and the reference model |
 | `constraints/` | SDC for modes `func` and `shift`, and the flow's own |
-| `flow/` | ORFS configuration and hooks: floorplan, pins, grid, scan, clock tree, routing |
-| `scripts/` | the project's own checks (floorplan, constraints, X, scan flush, clock, hold, utilization) |
+| `flow/` | ORFS configuration and hooks: floorplan, pins, grid, scan, clock tree, routing, ECO, hand-off views |
+| `scripts/` | the project's own checks (floorplan, constraints, X, scan flush, clock, hold, utilization) and the view writer |
 | `signoff/` | sign-off configuration; `srp.limits.toml` holds the specification's limits |
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification, interface, integration notes, design review, verification plan |
 | `runs/` | run table and a record of each run that decided something |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 
@@ -75,6 +84,9 @@ illegal macro or an unconnected supply), the checks on their bad inputs, and
 `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place_repair`,
-`make own-checks`, and `make signoff`, which rebuilds the block from a clean
-checkout and runs the whole sign-off and the project's own checks. `build/` is
-made by the build; results go to `build/flow/`.
+`make cts`, `make route`, `make finish`, `make eco`, `make own-checks`,
+`make views` (GDS, LEF, Liberty per corner, netlists, SPEF and SDC of the ECO's
+result in `build/views/base/`), and `make signoff`, which rebuilds the block
+from a clean checkout through the ECO, runs `signoff run signoff/srp.toml
+--record` and then the project's own checks. `build/` is made by the build;
+results go to `build/flow/`, the ECO's as the variant `base_eco`.
