@@ -111,5 +111,16 @@ as do the hold report (0.73%) and the utilization report (51.96%). The clock
 report fails on the ``sram_early`` offset and the registers that drive macro
 pins, as above.
 
-Not done here: the ECO's result, a signed-off GDS, and the hand-off views of
-this run, which ``make views`` writes from the ECO's variant.
+``make views VIEWS_RESULTS=.../base`` then wrote the hand-off views of this
+database: the abstract (368 signal pins as placed), both netlists, SPEF, and a
+Liberty model per corner, each of which reads back with 166 clock-to-output
+arcs that shorten from slow to typical to fast. The kit's single set of
+extraction rules makes the three SPEF files equal.
+
+The ECO stage was also studied on run 08's database beside this run. There a
+fresh global route of every net after the repair moved setup by up to 1 ns on
+nets that no repair had touched, which agrees with the loss seen here. A
+version that keeps the guides of untouched nets was being tried when this
+record was written, and is not committed.
+
+Not done here: the ECO's result and a signed-off GDS.

@@ -86,7 +86,8 @@ illegal macro or an unconnected supply), the checks on their bad inputs, and
 Other targets: `make synth`, `make floorplan`, `make place`, `make place_repair`,
 `make cts`, `make route`, `make finish`, `make eco`, `make own-checks`,
 `make views` (GDS, LEF, Liberty per corner, netlists, SPEF and SDC of the ECO's
-result in `build/views/base/`), and `make signoff`, which rebuilds the block
+result in `build/views/base/`, or of the routed database with
+`VIEWS_RESULTS=build/flow/results/ihp-sg13g2/srp/base`), and `make signoff`, which rebuilds the block
 from a clean checkout through the ECO, runs `signoff run signoff/srp.toml
 --record` and then the project's own checks. `build/` is made by the build;
 results go to `build/flow/`, the ECO's as the variant `base_eco`.
