@@ -17,20 +17,19 @@ the whole sign-off run in both modes with its record, on the routed database
 stage (`make eco`) is not in that result: on this database it met hold and
 most electrical limits but left setup worse after rerouting, and it stopped
 in its third round. What the run leaves open stands in `signoff/pending` with
-its figure. The sign-off verdict of run 11 is SIGNOFF OPEN: 26 groups pass (DRC and LVS
-among them) and slack, clocks and electrical are open.
-RTL freeze is declared at commit 8cfe1b7 (specification, section RTL freeze).
+its figure. The sign-off verdict of run 11 is SIGNOFF OPEN: 26 groups pass
+(DRC and LVS among them) and slack, clocks and electrical are open. RTL freeze is declared at commit 8cfe1b7 (specification, section RTL freeze).
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, cluster accepted to first word | 12 cycles | 10 cycles | bench workload run |
-| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | bench workload run |
+| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 11, bench workload run |
+| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 11, bench workload run |
 | Placed instances (ties apart) | about 29,000 (ceiling 58,000) | 34,286 (6,588 ties) at `EVENTS_IN_FLIGHT` = 4, the floor | run 07 |
 | Starting utilization | 52% | 51.96% | run 11, own utilization report |
 | Hold buffers | under 8% of cell area | 0.73% (390 cells) | run 11, own hold report |
-| Static IR drop | 3% per rail | passes, fed at every TopMetal1 pin shape (a lower bound) | run 11, sign-off |
+| Static IR drop | 3% per rail | 0.058% VDD, 0.046% VSS, fed at every TopMetal1 pin shape (a lower bound) | run 11, sign-off |
 | Power on the workload | \- | 85.5 mW | run 11, sign-off |
 | Setup slack, slow corner, extracted | 0 | -0.293 ns on 3 of 15,171 endpoints | run 11, sign-off |
 | Hold slack, slow and fast corners | 0 | -0.075 ns (shift mode, ring snapshot and `ring_in_valid`); func met | run 11, sign-off |
@@ -38,7 +37,7 @@ RTL freeze is declared at commit 8cfe1b7 (specification, section RTL freeze).
 | Skew within a domain | 0.6 ns | 0.450 ns func, 0.541 ns shift | run 11, own clock report |
 | `sram_early` mean, plan -1.3 ns | within 0.15 ns | -1.101 ns (0.199 late) | run 11, own clock report |
 | Registers driving macro pins | within 0.1 ns of the mean | 91 of 414 outside (worst -0.161 ns) | run 11, own clock report |
-| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | sign-off coverage |
+| RTL line and branch coverage | 90% | 100% lines (705), 99.3% branches (300 of 302) | run 11, sign-off coverage |
 | Slew, capacitance, fanout | kit limits | 66 slew, 6 capacitance, 9 fanout misses at the slow corner | run 11, sign-off |
 | Clock-pin slew, typical | 150 ps | 156 ps on 2 of 7,203 pins | run 11, sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | run 11, sign-off |
@@ -46,8 +45,7 @@ RTL freeze is declared at commit 8cfe1b7 (specification, section RTL freeze).
 Run 11's flow stages come from commit b342233 and its sign-off from bb04c1e,
 which differ only in documents, `signoff/pending` and the `signoff` target.
 
-The bench figures hold for every commit since a46cf4b, since the RTL has not
-changed since 8cfe1b7. The clock figures of earlier runs and their causes are
+The RTL has not changed since 8cfe1b7. The clock figures of earlier runs and their causes are
 in runs/10_clock_tree.rst.
 
 ## Layout of the repository
