@@ -6,6 +6,7 @@ CHECK_BUILD ?= build/own-checks
 CHECK_REPORTS ?= build/reports
 CHECK_THREADS ?= 2
 CHECK_PYTHON ?= python3
+CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_OPENROAD = openroad -no_init -exit -threads $(CHECK_THREADS)
 CHECK_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -14,6 +15,7 @@ CHECK_SYNTH_NETLIST ?= $(CHECK_RESULTS)/1_2_yosys.v
 CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_DB ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_PARASITICS ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
 CHECK_FUNC_SDC ?= constraints/srp_func.sdc
 CHECK_SHIFT_SDC ?= constraints/srp_shift.sdc
 
@@ -22,7 +24,7 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
 CHECK_SLOW_LIBS = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: xprop scan-flush clock-report hold-report util-report own-checks own-checks-cases
+.PHONY: xprop scan-flush clock-report hold-report util-report top-metal2 own-checks own-checks-cases
 
 # Four-state reset check of the synthesized and final netlists
 xprop:
@@ -40,12 +42,13 @@ scan-flush:
 # slew at every corner where the SDC limits it; CHECK_PARASITICS=placement
 # estimates wires on a database that is not routed yet
 clock-report:
-	@mkdir -p $(CHECK_REPORTS) && rm -f $(CHECK_REPORTS)/$(subst -,_,$@).rpt
+	@mkdir -p $(CHECK_REPORTS) && rm -f $(CHECK_REPORTS)/$(subst -,_,$@).rpt $(CHECK_REPORTS)/skew_schedule.rst
 	$(CHECK_PYTHON) scripts/clock_report.py --db $(CHECK_DB) --parasitics $(CHECK_PARASITICS) \
 	  --rc $(CHECK_PLATFORM)/setRC.tcl --mode func=$(CHECK_FUNC_SDC) --mode shift=$(CHECK_SHIFT_SDC) \
-	  --threads $(CHECK_THREADS) --build $(CHECK_BUILD)/clock --report $(CHECK_REPORTS)/clock_report.rpt
+	  --threads $(CHECK_THREADS) --build $(CHECK_BUILD)/clock --report $(CHECK_REPORTS)/clock_report.rpt \
+	  --schedule $(CHECK_REPORTS)/skew_schedule.rst
 
-# Hold repair cells against standard-cell area
+# Hold repair cells against standard-cell area, by class and site
 hold-report:
 	@mkdir -p $(CHECK_REPORTS) && rm -f $(CHECK_REPORTS)/$(subst -,_,$@).rpt
 	HOLD_DESIGN=$(CHECK_DB) HOLD_LOGS="$(CHECK_LOGS)" HOLD_LIMIT_PCT=8 \
@@ -58,11 +61,17 @@ util-report:
 	  UTIL_TOP=srp UTIL_TARGET_PCT=52 UTIL_TOLERANCE_PCT=0.5 UTIL_REPORT=$(CHECK_REPORTS)/util_report.rpt \
 	  $(CHECK_OPENROAD) scripts/util_report.tcl
 
-# All five, each run even when an earlier one fails
+# Nothing on TopMetal2, so that the kit's TM2.bR spacing rule has no line to judge
+top-metal2:
+	@mkdir -p $(CHECK_REPORTS) && rm -f $(CHECK_REPORTS)/$(subst -,_,$@).rpt
+	$(CHECK_KLAYOUT_PYTHON) scripts/check_top_metal2.py --gds $(CHECK_GDS) --top srp \
+	  --report $(CHECK_REPORTS)/top_metal2.rpt
+
+# All six, each run even when an earlier one fails
 own-checks:
 	@failed=""; \
-	for check in xprop scan-flush clock-report hold-report util-report; do \
-	  $(MAKE) --no-print-directory $(addprefix -f ,$(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	for check in xprop scan-flush clock-report hold-report util-report top-metal2; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
@@ -80,11 +89,28 @@ own-checks-cases:
 	  test $$? -eq 1 && grep -q "scan-flush: FAIL" $(CASE_BUILD)/$$name.rpt || exit 1; \
 	done
 	$(CHECK_PYTHON) scripts/clock_report.py --table tests/cases/clock_table_sram_late.txt \
-	  --report $(CASE_BUILD)/clock_report.rpt; \
+	  --report $(CASE_BUILD)/clock_report.rpt --schedule $(CASE_BUILD)/skew_schedule.rst; \
 	  test $$? -eq 1 && grep -q "clock-report: FAIL" $(CASE_BUILD)/clock_report.rpt
+	grep -q "MISS sram_early mean is +0.290 ns" $(CASE_BUILD)/clock_report.rpt
+	grep -q "MISS sram_early has a pin -1.675 ns off the mean, limit 1.5" $(CASE_BUILD)/clock_report.rpt
+	grep -q "MISS 1 clock-tree pins over 0.3 ns" $(CASE_BUILD)/clock_report.rpt
+	grep -q "^   ..sram_early.. .* missed " $(CASE_BUILD)/skew_schedule.rst
 	HOLD_DESIGN=tests/cases/hold_heavy.v HOLD_LEFS="$(CHECK_LEFS)" HOLD_TOP=srp HOLD_LOGS=tests/cases/hold_heavy.log \
 	  HOLD_LIMIT_PCT=8 HOLD_REPORT=$(CASE_BUILD)/hold_report.rpt $(CHECK_OPENROAD) scripts/hold_report.tcl; \
 	  test $$? -eq 1 && grep -q "hold-report: FAIL" $(CASE_BUILD)/hold_report.rpt
+	for class in "macro input  *1 " "port  *6 " "scan path  *1 " "other  *1 "; do \
+	  grep -q "^$$class" $(CASE_BUILD)/hold_report.rpt || exit 1; \
+	done
+	$(CHECK_KLAYOUT_PYTHON) tests/cases/tm2_one_shape.py $(CASE_BUILD)/tm2_one_shape.gds
+	$(CHECK_KLAYOUT_PYTHON) scripts/check_top_metal2.py --gds $(CASE_BUILD)/tm2_one_shape.gds --top srp \
+	  --report $(CASE_BUILD)/tm2_one_shape.rpt; \
+	  test $$? -eq 1 && grep -q "MISS 1 shapes on TopMetal2" $(CASE_BUILD)/tm2_one_shape.rpt
+	echo "not a layout" > $(CASE_BUILD)/tm2_unreadable.gds
+	for name in tm2_unreadable tm2_missing; do \
+	  $(CHECK_KLAYOUT_PYTHON) scripts/check_top_metal2.py --gds $(CASE_BUILD)/$$name.gds --top srp \
+	    --report $(CASE_BUILD)/$$name.rpt; \
+	  test $$? -eq 1 && grep -q "top-metal2: FAIL" $(CASE_BUILD)/$$name.rpt || exit 1; \
+	done
 	UTIL_LEFS="$(CHECK_LEFS)" UTIL_CASE_NETLIST=tests/cases/util_small_synth.v UTIL_CASE_DB=$(CASE_BUILD)/util_small.odb \
 	  $(CHECK_OPENROAD) tests/cases/util_small_layout.tcl
 	UTIL_SYNTH=tests/cases/util_small_synth.v UTIL_LAYOUT=$(CASE_BUILD)/util_small.odb UTIL_LEFS="$(CHECK_LEFS)" \

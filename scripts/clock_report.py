@@ -14,11 +14,13 @@ INSERTION_LIMIT = 3.0
 SKEW_LIMIT = 0.6
 OFFSET_LIMIT = 1.5
 
-# Intentionally offset groups, against the clk_core register mean at the slow corner in func
+# Scheduled groups at the slow corner, each against the mean arrival of the
+# clk_core registers in its own mode
 SCHEDULE = [
     {
         "group": "sram_early",
-        "pins": "the twenty macro clock pins (A_CLK, B_CLK)",
+        "mode": "func",
+        "pins": "macro clock pins (A_CLK, B_CLK)",
         "kind": "macro",
         "count": 20,
         "planned": -1.3,
@@ -28,6 +30,7 @@ SCHEDULE = [
     },
     {
         "group": "macro_drivers",
+        "mode": "func",
         "pins": "registers that drive macro inputs",
         "kind": "driver",
         "count": None,
@@ -35,6 +38,17 @@ SCHEDULE = [
         "tolerance": 0.1,
         "per_pin": True,
         "reason": "keeps the macro input hold margin of the sram_early offset",
+    },
+    {
+        "group": "ring_shift",
+        "mode": "shift",
+        "pins": "clk_ring registers under clk_scan",
+        "kind": "ring",
+        "count": None,
+        "planned": 0.0,
+        "tolerance": 0.15,
+        "per_pin": False,
+        "reason": "both trees carry clk_scan in shift mode, so the clk_ring root is delayed to the clk_core mean",
     },
 ]
 
@@ -183,45 +197,65 @@ def judge(lines, modes):
                           f"func has {len(functional)}")
 
     # Schedule
-    core = [middle(row) for _, row in registers["func"]["clk_core"]]
-    reference = mean(core)
+    func_pins = {clock: {pin for pin, _ in rows} for clock, rows in registers["func"].items()}
+    references = {}
+    for mode in sorted({group["mode"] for group in SCHEDULE}):
+        if mode not in registers:
+            raise ReportError(f"the schedule is judged in {mode}, which was not given")
+        core = [middle(row) for (kind, pin), row in arrivals[(mode, "slow")].items()
+                if kind == "register" and pin in func_pins["clk_core"]]
+        if not core:
+            raise ReportError(f"no clk_core register arrivals in {mode}")
+        references[mode] = mean(core)
     report.append("")
-    report.append(f"Skew schedule, func, slow corner, against the clk_core register mean of {reference:.3f} ns")
+    report.append("Skew schedule, slow corner, against the clk_core register mean of its mode ("
+                  + ", ".join(f"{mode} {value:.3f} ns" for mode, value in references.items()) + ")")
     report.append("")
-    report.append(f"{'group':<14} {'pins':>5} {'planned':>8} {'achieved':>8} {'error':>7} {'spread':>7} "
-                  f"{'worst offset':>12}  reason")
+    report.append(f"{'group':<14} {'mode':<6} {'pins':>5} {'planned':>8} {'achieved':>8} {'error':>7} {'earliest':>8} "
+                  f"{'latest':>7}  reason")
+    schedule = []
     for group in SCHEDULE:
+        mode = group["mode"]
         if group["kind"] == "driver":
-            if "func" not in drivers:
-                raise ReportError("no macro input drivers were found in func")
-            rows = [row for (kind, pin), row in arrivals[("func", "slow")].items()
-                    if kind == "register" and pin in drivers["func"]]
-            if len(rows) != len(drivers["func"]):
-                raise ReportError(f"{len(drivers['func']) - len(rows)} macro input drivers have no arrival")
+            if mode not in drivers:
+                raise ReportError(f"no macro input drivers were found in {mode}")
+            rows = [row for (kind, pin), row in arrivals[(mode, "slow")].items()
+                    if kind == "register" and pin in drivers[mode]]
+            if len(rows) != len(drivers[mode]):
+                raise ReportError(f"{len(drivers[mode]) - len(rows)} macro input drivers have no arrival")
+        elif group["kind"] == "ring":
+            ring_pins = func_pins.get("clk_ring", set())
+            rows = [row for (kind, pin), row in arrivals[(mode, "slow")].items()
+                    if kind == "register" and pin in ring_pins]
+            if len(rows) != len(ring_pins):
+                raise ReportError(f"{len(ring_pins) - len(rows)} clk_ring registers have no arrival in {mode}")
         else:
-            rows = [row for (kind, _), row in arrivals[("func", "slow")].items() if kind == group["kind"]]
+            rows = [row for (kind, _), row in arrivals[(mode, "slow")].items() if kind == group["kind"]]
         if group["count"] is not None and len(rows) != group["count"]:
             misses.append(f"{group['group']} has {len(rows)} pins, the schedule names {group['count']}")
         if not rows:
             raise ReportError(f"no pins in {group['group']}")
-        offsets = [middle(row) - reference for row in rows]
+        offsets = [middle(row) - references[mode] for row in rows]
         achieved = mean(offsets)
         error = achieved - group["planned"]
-        spread = max(offsets) - min(offsets)
         worst = max(offsets, key=abs)
-        report.append(f"{group['group']:<14} {len(rows):>5} {group['planned']:>8.3f} {achieved:>8.3f} {error:>7.3f} "
-                      f"{spread:>7.3f} {worst:>12.3f}  {group['reason']}")
+        report.append(f"{group['group']:<14} {mode:<6} {len(rows):>5} {group['planned']:>8.3f} {achieved:>8.3f} "
+                      f"{error:>7.3f} {min(offsets):>8.3f} {max(offsets):>7.3f}  {group['reason']}")
+        group_misses = []
         if abs(group["planned"]) > OFFSET_LIMIT:
-            misses.append(f"{group['group']} is planned {group['planned']} ns off, limit {OFFSET_LIMIT}")
+            group_misses.append(f"{group['group']} is planned {group['planned']} ns off, limit {OFFSET_LIMIT}")
         if abs(worst) > OFFSET_LIMIT:
-            misses.append(f"{group['group']} has a pin {worst:.3f} ns off the mean, limit {OFFSET_LIMIT}")
+            group_misses.append(f"{group['group']} has a pin {worst:.3f} ns off the mean, limit {OFFSET_LIMIT}")
         if group["per_pin"]:
             far = [offset for offset in offsets if abs(offset - group["planned"]) > group["tolerance"]]
             if far:
-                misses.append(f"{group['group']}: {len(far)} of {len(offsets)} pins more than {group['tolerance']} ns "
-                              f"from plan, worst {worst:.3f}")
+                group_misses.append(f"{group['group']}: {len(far)} of {len(offsets)} pins more than "
+                                    f"{group['tolerance']} ns from plan, worst {worst:.3f}")
         elif abs(error) > group["tolerance"]:
-            misses.append(f"{group['group']} mean is {error:+.3f} ns from plan, tolerance {group['tolerance']}")
+            group_misses.append(f"{group['group']} mean is {error:+.3f} ns from plan, tolerance {group['tolerance']}")
+        misses += group_misses
+        schedule.append(dict(group, count=len(rows), achieved=achieved, error=error, earliest=min(offsets),
+                             latest=max(offsets), misses=group_misses))
 
     # Clock-tree slew
     report.append("")
@@ -245,7 +279,47 @@ def judge(lines, modes):
                                   f"worst {values[worst_pin]:.3f} at {worst_pin}")
 
     lines = ["Clock tree of srp", ""] + [f"Table: {note}" for note in dict.fromkeys(notes)] + [""] + report
-    return lines, misses
+    return lines, misses, schedule, references
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "   " + " ".join("=" * width for width in widths)
+    lines = [rule, "   " + " ".join(f"{str(cell):<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("   " + " ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def write_schedule(path, schedule, references, sources):
+    """The skew schedule as a reStructuredText table, for the hand-off."""
+    lines = [f".. Generated by scripts/{Path(__file__).name}; do not edit."]
+    lines += [f"   {source}" for source in sources]
+    lines += ["", "Skew schedule", "=============", ""]
+    lines.append("Every group is measured on the final layout at the slow corner (1.08 V, 125 C). Times are in ns "
+                 "against the mean clock arrival of the clk_core registers in the group's mode ("
+                 + ", ".join(f"{mode} {value:.3f} ns" for mode, value in references.items())
+                 + "), negative when earlier, and each pin is taken midway between its early and late arrival. "
+                 f"A group is met when its mean is within the tolerance of its plan (every pin, where the tolerance "
+                 f"says so) and no pin is more than {OFFSET_LIMIT} ns off the mean.")
+    lines += ["", ".. table:: Scheduled clock groups", ""]
+    header = ["Group", "Mode", "Pins", "Planned", "Mean", "Error", "Earliest", "Latest", "Tolerance", "Result",
+              "Reason"]
+    rows = []
+    for group in schedule:
+        rows.append([f"``{group['group']}``", group["mode"], f"{group['count']} {group['pins']}",
+                     f"{group['planned']:.3f}", f"{group['achieved']:.3f}", f"{group['error']:+.3f}",
+                     f"{group['earliest']:.3f}", f"{group['latest']:.3f}",
+                     f"{group['tolerance']:.2f} " + ("each pin" if group["per_pin"] else "mean"),
+                     "missed" if group["misses"] else "met", group["reason"]])
+    lines += rst_table(header, rows)
+    misses = [miss for group in schedule for miss in group["misses"]]
+    if misses:
+        lines += ["", "Missed:", ""] + [f"- {miss}" for miss in misses]
+    path = Path(path)
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
 
 
 def main():
@@ -257,6 +331,7 @@ def main():
     parser.add_argument("--table", help="judge this table instead of measuring")
     parser.add_argument("--build", default="build/own-checks/clock")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--schedule", help="write the skew schedule here (reStructuredText)")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -286,7 +361,16 @@ def main():
             limits = {mode: clock_path_limit(files) for mode, files in modes.items()}
             table = measure(args, modes, limits, build)
             (build / "clock_table.txt").write_text("\n".join(table) + "\n")
-        lines, misses = judge(table, modes)
+        lines, misses, schedule, references = judge(table, modes)
+        if args.schedule:
+            if args.table:
+                sources = [f"from the clock table {Path(args.table).resolve()}, no database read"]
+            else:
+                sources = [f"from the database {Path(args.db).resolve()}",
+                           f"with the parasitics {Path(args.parasitics).resolve()}"
+                           if args.parasitics != "placement" else "with wires estimated from placement"]
+                sources += [f"in {mode} with {', '.join(files)}" for mode, files in modes.items()]
+            write_schedule(args.schedule, schedule, references, sources)
     except (ReportError, OSError, ValueError) as error:
         print(f"FAIL: {error}", file=sys.stderr)
         sys.exit(1)

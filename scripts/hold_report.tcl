@@ -31,6 +31,7 @@ set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
 set hold_masters [dict create]
+set hold_insts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
@@ -43,11 +44,161 @@ foreach inst [$block getInsts] {
     set hold_area [expr {$hold_area + $area}]
     incr hold_cells
     dict incr hold_masters [$master getName]
+    lappend hold_insts $inst
   }
 }
 if {$cell_area == 0} {
   puts "FAIL: no standard cells in $design"
   exit 1
+}
+
+# Classes, traced through buffers and delay cells to the pins that drive and
+# take the held signal
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1)$} [[$inst getMaster] getName]]
+}
+
+proc signal_pin {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc loads {net} {
+  set found {}
+  set visited {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [signal_pin $inst 1]
+      if {[is_buffer $inst] && $output ne "NULL"} {
+        lappend pending [$output getNet]
+      } elseif {[[$inst getMaster] isBlock]} {
+        lappend found [list macro [$inst getName] [[$iterm getMTerm] getName]]
+      } else {
+        lappend found [list pin [$inst getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $found
+}
+
+proc source_of {net} {
+  set visited {}
+  while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
+    dict set visited [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return [list pin [$inst getName] [[$driver getMTerm] getName]]
+    }
+    set input [signal_pin $inst 0]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  return {}
+}
+
+# Unit of a flat instance name, the first level of its hierarchy
+proc unit {name} {
+  set name [string map {"\\" ""} $name]
+  if {[regexp {^([^./]+)[./]} $name -> first]} {
+    return $first
+  }
+  return [expr {[regexp {^_[0-9]+_$} $name] ? "logic" : "top level"}]
+}
+
+proc bus {name} {
+  regsub {\[[0-9]+\]$} $name {} name
+  return $name
+}
+
+set classes {macro port scan other}
+set class_names {macro "macro input" port "port" scan "scan path" other "other"}
+set class_cells {macro 0 port 0 scan 0 other 0}
+set class_area {macro 0.0 port 0.0 scan 0.0 other 0.0}
+set sites [dict create]
+set unclassed {}
+foreach inst $hold_insts {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set input [signal_pin $inst 0]
+  set output [signal_pin $inst 1]
+  set origin [expr {$input eq "NULL" ? {} : [source_of [$input getNet]]}]
+  set ends [expr {$output eq "NULL" ? {} : [loads [$output getNet]]}]
+  if {![llength $origin] || ![llength $ends]} {
+    lappend unclassed [$inst getName]
+    continue
+  }
+
+  # First match wins, in the order of the classes
+  set class other
+  set site ""
+  foreach end [lsort $ends] {
+    if {[lindex $end 0] eq "macro"} {
+      set class macro
+      set site "[bus [lindex $end 2]] ([unit [lindex $end 1]])"
+      break
+    }
+  }
+  if {$class eq "other" && [lindex $origin 0] eq "port"} {
+    set class port
+    set site "[bus [lindex $origin 1]] (in)"
+  }
+  if {$class eq "other"} {
+    foreach end [lsort $ends] {
+      if {[lindex $end 0] eq "port"} {
+        set class port
+        set site "[bus [lindex $end 1]] (out)"
+        break
+      }
+    }
+  }
+  if {$class eq "other"} {
+    foreach end [lsort $ends] {
+      if {[lindex $end 0] eq "pin" && [lindex $end 2] eq "SCD"} {
+        set class scan
+        set site [unit [lindex $end 1]]
+        break
+      }
+    }
+  }
+  if {$class eq "other"} {
+    set site "[unit [lindex $origin 1]] to [unit [lindex [lindex [lsort $ends] 0] 1]]"
+  }
+  dict incr class_cells $class
+  dict set class_area $class [expr {[dict get $class_area $class] + $area}]
+  dict incr sites [list $class $site]
 }
 
 # The flow's own count, so that a change of naming cannot pass as no hold cells
@@ -82,6 +233,9 @@ if {$share >= $::env(HOLD_LIMIT_PCT)} {
 if {$logged > 0 && $hold_cells == 0} {
   lappend misses "the flow logs $logged inserted hold buffers, but no cell is named like one"
 }
+if {[llength $unclassed]} {
+  lappend misses "[llength $unclassed] hold cells have no driver or no load, such as [lindex $unclassed 0]"
+}
 
 set lines {}
 lappend lines "Hold repair cells in $design"
@@ -94,6 +248,33 @@ lappend lines [format "%-36s %12s" "inserted, by the flow's logs" $logged]
 lappend lines ""
 dict for {name count} $hold_masters {
   lappend lines [format "  %-34s %12d" $name $count]
+}
+lappend lines ""
+
+# Classes and sites
+lappend lines "Hold cells by class, the first that fits in this order: the held net, traced"
+lappend lines "through buffers, reaches a macro input, comes from an input port or reaches an"
+lappend lines "output port, reaches a scan data pin (SCD), or none of these"
+lappend lines ""
+lappend lines [format "%-14s %6s %12s %10s %12s" class cells "area (um2)" "of hold" "of cells"]
+foreach class $classes {
+  set count [dict get $class_cells $class]
+  set area [dict get $class_area $class]
+  lappend lines [format "%-14s %6d %12.1f %9.1f%% %11.2f%%" [dict get $class_names $class] $count $area \
+    [expr {$hold_area > 0 ? 100.0 * $area / $hold_area : 0.0}] [expr {100.0 * $area / $cell_area}]]
+}
+lappend lines ""
+lappend lines [format "%-14s %-36s %6s" class "site (macro pin, port, unit)" cells]
+foreach class $classes {
+  set rows {}
+  dict for {key count} $sites {
+    if {[lindex $key 0] eq $class} {
+      lappend rows [list [lindex $key 1] $count]
+    }
+  }
+  foreach row [lsort -integer -decreasing -index 1 [lsort -index 0 $rows]] {
+    lappend lines [format "%-14s %-36s %6d" [dict get $class_names $class] {*}$row]
+  }
 }
 lappend lines ""
 foreach miss $misses {
