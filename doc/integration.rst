@@ -51,6 +51,72 @@ lands on the TopMetal1 straps. ``make views`` reads the abstract back and fails
 if a pin differs from the layout, misses the edge, or a layer up to TopMetal1
 is left open.
 
+Power
+=====
+
+The block's supply pins are its TopMetal1 straps, 3.6 um wide and running the
+height of the core (y = 11 to 2284 um). Each net has one strap every 60 um,
+VDD at x = 34.68 + 60k um and VSS at x = 25.08 + 60k um (k = 0 to 28). Three
+short VDD pieces at x = 15.14 um lie in the strip west of the west macros.
+
+The chip grid feeds the block from horizontal TopMetal2 straps that cross these
+pins, with a TopVia2 array at every crossing of a strap and a pin of the same
+net. We assume straps 10 um wide, one every 50 um, alternating VDD and VSS.
+A chip of this size would choose such a grid, because a strap at 0.011 ohm/sq
+then carries about 3 mA of the block's 71 mA across its 1766 um width for
+about 0.8 mV when fed from both sides (an estimate), and the straps cover only
+20% of TopMetal2, 40 um apart, well clear of the kit's TM2.bR spacing.
+
+.. table:: Chip grid over the block
+
+   ======================== ==============================================================
+   Item                     Requirement
+   ======================== ==============================================================
+   Straps                   TopMetal2, horizontal, at least 10 um wide
+   Pitch                    at most 100 um between straps of one net, VDD and VSS alternating
+   Connection               TopVia2 array at every crossing with a block pin of the same net
+   Drop at each crossing    at most 2.9% of the supply per rail (34.8 mV at 1.2 V)
+   ======================== ==============================================================
+
+For the analysis the VDD strap centres are at y = 50 + 100n um (n = 0 to 22)
+and the VSS strap centres at y = 100 + 100n um (n = 0 to 21), in block
+coordinates. This gives 677 VDD and 638 VSS crossing points.
+``scripts/power_sources.py`` computes them from the database and writes the
+``[power]`` table of the sign-off configuration::
+
+   openroad -python -no_init -no_splash -exit scripts/power_sources.py \
+     build/flow/results/ihp-sg13g2/srp/base/6_final.odb
+
+Sign-off takes each crossing point as an ideal source and computes the static
+drop inside the block on the workload (85.5 mW at the typical corner). The
+figures below come from the run 11 database, with the command::
+
+   signoff run signoff/srp.toml --only grid,ir \
+     -D results=build/flow/results/ihp-sg13g2/srp/base
+
+.. table:: Static drop inside the block, run 11 database
+
+   ====== ============ ===================== ======================= ===============
+   Rail   Feed points  Drop                  Straps moved 50 um      Share of the 3%
+   ====== ============ ===================== ======================= ===============
+   VDD    677          0.694 mV (0.058%)     0.716 mV (0.060%)       2.0%
+   VSS    638          0.572 mV (0.048%)     0.549 mV (0.046%)       1.6%
+   ====== ============ ===================== ======================= ===============
+
+The second drop column has the straps half a pitch further north (VDD at
+y = 100 + 100n um, 648 VDD points), from ``scripts/power_sources.py --first 100``
+and the same command on a copy of the configuration. The share takes the
+larger of the two drops. The worst VDD cells are clock buffers in the lower
+east bank channel (x = 1389 um, y = 847 um), and the worst VSS cells are in
+the lower west bank channel (x = 304 um, y = 850 um). Moving the straps
+changes the drop by about 0.02 mV, and run 11, which fed every pin shape along
+its whole length, read 0.694 mV and 0.549 mV. Nearly all of the block's drop
+therefore lies in the rails and vias below TopMetal1, and the strap pitch
+matters little to the block. We claim 0.1% of the specification's 3% per rail
+for the block, which covers the measured 0.06% with margin, and leave 2.9%
+(34.8 mV) to the chip grid, the pads and the package. The drop that the chip's
+own straps add across the block counts in the chip's share.
+
 Timing models
 =============
 
