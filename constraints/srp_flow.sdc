@@ -24,6 +24,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Data nets are held to 1.5 ns at the slow corner, well under the library's
+# 2.5 ns, because a weak gate on a long net costs more than a buffer here.
+# This limit is for implementation only; sign-off judges the library's.
+set_max_transition 1.5 [current_design]
+
 # Port budgets count from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
@@ -64,17 +69,30 @@ set_input_delay {*}$scan -min 0.0 $test_inputs
 set_output_delay {*}$scan -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan -min 0.0 [get_ports {scan_out[*]}]
 
+# clk_scan: functional pins, which follow the chains in shift mode, at 40% of the period
+# The functional budgets above stay, and these join them, so that hold repair sees the shift paths too.
+set functional_inputs [get_ports {smp_* clu_valid clu_data[*] out_ready ring_in_*}]
+set functional_outputs [get_ports {clu_ready out_valid out_data[*] ring_out_*}]
+set_input_delay {*}$scan -max 16.0 -add_delay $functional_inputs
+set_input_delay {*}$scan -min 0.0 -add_delay $functional_inputs
+set_output_delay {*}$scan -max 16.0 -add_delay $functional_outputs
+set_output_delay {*}$scan -min 0.0 -add_delay $functional_outputs
+
 # Asynchronous resets, each with a start at its own domain's clock
 set_input_delay {*}$core 0.0 [get_ports rst_core_n]
 set_input_delay {*}$ring 0.0 [get_ports rst_ring_n]
 # rst_core_n is asserted asynchronously and released through srp_reset_sync, so only its wire is bounded, by one core period.
 set_max_delay -ignore_clock_latency 8.51 -from [get_ports rst_core_n]
-# rst_core_n has no hold relation to any clock; its release is synchronized.
-set_false_path -hold -from [get_ports rst_core_n]
+# rst_core_n has no hold relation to clk_core; its release is synchronized.
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports rst_core_n]
 # rst_ring_n is asserted asynchronously and released through srp_reset_sync in both domains, so only its wire is bounded, by one core period.
 set_max_delay -ignore_clock_latency 8.51 -from [get_ports rst_ring_n]
-# rst_ring_n has no hold relation to any clock; its release is synchronized.
-set_false_path -hold -from [get_ports rst_ring_n]
+# rst_ring_n has no hold relation to clk_ring; its release is synchronized.
+set_false_path -hold -from [get_clocks clk_ring] -through [get_ports rst_ring_n]
+
+# clk_scan: resets, which the tester drives like scan data while they bypass their synchronizers
+# Only the hold side is given here, since the wire bound above already covers the late side.
+set_input_delay {*}$scan -min 0.0 -add_delay [get_ports {rst_core_n rst_ring_n}]
 
 # Crossings between clk_core and clk_ring
 # Ring to core: each crossing is an srp_sync or data held still by a toggle handshake, so only the wire is bounded, by one core period.

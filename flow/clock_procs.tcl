@@ -111,3 +111,89 @@ proc srp_clock::insert_before_load {load_iterm master_name prefix} {
   $load_iterm connect [[$buffer findITerm X] getNet]
   return $buffer
 }
+
+# Loads of a net that a driver must serve, antenna diodes left out
+proc srp_clock::loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Split a clock net's loads into a number of groups by place, cut along the
+# longer side each time; the driver keeps the group nearest to it and a copy
+# of the driver, on the same input, serves each other group from its centre
+proc srp_clock::split_net {net count} {
+  variable dbu
+  set driver [$net getFirstOutput]
+  set source [$driver getInst]
+  set master [$source getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    return 1
+  }
+  set groups [list [loads $net]]
+  while {[llength $groups] < $count} {
+    set widest 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {[llength [lindex $groups $index]] > [llength [lindex $groups $widest]]} {
+        set widest $index
+      }
+    }
+    set members [lindex $groups $widest]
+    set xs {}
+    set ys {}
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] -> x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis [lmap iterm $members { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [lreplace $groups $widest $widest \
+      [lmap entry [lrange $sorted 0 [expr {$half - 1}]] { lindex $entry 0 }] \
+      [lmap entry [lrange $sorted $half end] { lindex $entry 0 }]]
+  }
+
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  set nearest 0
+  set best {}
+  set centres {}
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set sum_x 0
+    set sum_y 0
+    set members [lindex $groups $index]
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] -> x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    lappend centres [list $x $y]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+
+  set input [[$source findITerm A] getNet]
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $nearest} {
+      continue
+    }
+    lassign [lindex $centres $index] x y
+    set copy [add_buffer [$master getName] [$source getName]_split [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $input]
+    set output [[$copy findITerm X] getNet]
+    foreach iterm [lindex $groups $index] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  return [llength $groups]
+}

@@ -12,4 +12,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SRP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(SRP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+
+# Margins for repair after the tree and at global route. Run 11 lost 0.32 ns
+# of setup and 0.1 ns of hold between global route and sign-off's extracted
+# parasitics, and a hold margin of 0.03 ns left shift-mode paths at -0.075.
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.1

@@ -1,4 +1,4 @@
-# Core outline from the synthesized area
+# Core and die outline
 
 # Buffers that ABC left in the netlist are no part of the design's area, and
 # the flow removes them right after this hook anyway
@@ -18,15 +18,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization $::env(SRP_UTILIZATION)
-set aspect $::env(SRP_ASPECT)
-set core_area [expr {($std_area + $macro_area) / $utilization}]
-
-# Width on the site grid, height on the row grid
+# Core fixed at RTL freeze: 52% of the frozen RTL's synthesized area at an
+# aspect of 1.3, on the site and row grid. A later synthesis setting or RTL
+# fix must not move the outline.
 set site_width 0.48
 set row_height 3.78
-set width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set height [expr {round($width * $aspect / $row_height) * $row_height}]
+set width $::env(SRP_CORE_WIDTH)
+set height $::env(SRP_CORE_HEIGHT)
 
 # The macro stack must fit: two columns with the spine between, three pairs high
 set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
@@ -44,5 +42,5 @@ set margin_y [expr {ceil($::env(SRP_DIE_MARGIN) / $row_height - 1e-6) * $row_hei
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
 
-puts [format "srp outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, spine %.1f um, utilization %.2f%%" \
-  $std_area $macro_area $width $height $spine [expr {100 * ($std_area + $macro_area) / ($width * $height)}]]
+puts [format "srp outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, spine %.1f um, utilization %.2f%% against %.0f%% at freeze" \
+  $std_area $macro_area $width $height $spine [expr {100 * ($std_area + $macro_area) / ($width * $height)}] [expr {100 * $::env(SRP_UTILIZATION)}]]

@@ -26,8 +26,47 @@ foreach port {clk_core clk_ring clk_scan} {
 set core_root [srp_clock::insert_after_driver [[$block findInst u_clock_mux_core.u_cell] findITerm X] sg13g2_buf_16 clock_root]
 set ring_root [srp_clock::insert_after_driver [[$block findInst u_clock_mux_ring.u_cell] findITerm X] sg13g2_buf_16 clock_root]
 
-# Arrivals on the built tree
+# Clock nets over the fanout limit
+# The tree builder gives the root of each gated branch 16 loads, against the
+# library's limit of 8, so the loads are shared among copies of the buffer.
+set wide {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [llength [srp_clock::loads $net]] > 8} {
+    lappend wide $net
+  }
+}
+foreach net $wide {
+  set count [llength [srp_clock::loads $net]]
+  set groups [srp_clock::split_net $net [expr {int(ceil($count / 8.0))}]]
+  puts "srp: [$net getName] with $count loads split into $groups nets"
+}
+
+# Clock nets over the slew target
+# Sign-off holds clock pins to 150 ps at the typical corner, which is about
+# 200 ps at the slow one. A net whose loads see more is split in two.
 set_propagated_clock [all_clocks]
+srp_clock::update
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [srp_clock::loads $net] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > 0.18} {
+    lappend slow_nets [list $net $worst]
+  }
+}
+foreach entry $slow_nets {
+  lassign $entry net worst
+  set groups [srp_clock::split_net $net 2]
+  puts [format "srp: %s with a slew of %.3f ns split into %d nets" [$net getName] $worst $groups]
+}
+
+# Arrivals on the built tree
 srp_clock::update
 set core_pins [srp_clock::register_pins clk_core]
 lassign [srp_clock::mean_arrival $core_pins clk_core] core_mean core_min core_max
@@ -54,11 +93,13 @@ foreach entry $::srp_sram_clock_pins {
   }
 }
 
-# One buffered line from the clk_core root to each group
+# One buffered line from the clk_core mux to each group
 # The line runs along the spine at the root's x, then along the group's channel,
 # with a buffer every 450 um; the first buffer stays at the root, and the
 # trim cells go in ahead of it.
-set root_iterm [$core_root findITerm X]
+# The lines start at the clock mux, ahead of the register tree's root buffer,
+# which would add its 0.18 ns to the SRAMs' branch alone (run 11).
+set root_iterm [[$block findInst u_clock_mux_core.u_cell] findITerm X]
 set root_net [$root_iterm getNet]
 lassign [$root_iterm getAvgXY] -> root_x root_y
 set spacing [expr {450 * $dbu}]

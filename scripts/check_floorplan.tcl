@@ -41,7 +41,8 @@ proc setting {name} {
 }
 
 verdict "utilization setting" [expr {[setting SRP_UTILIZATION] == 0.52}] "SRP_UTILIZATION = [setting SRP_UTILIZATION], target 0.52"
-verdict "aspect setting" [expr {[setting SRP_ASPECT] == 1.3}] "SRP_ASPECT = [setting SRP_ASPECT], target 1.3"
+verdict "core width setting" [expr {[setting SRP_CORE_WIDTH] == 1746.24}] "SRP_CORE_WIDTH = [setting SRP_CORE_WIDTH] um, frozen at 1746.24"
+verdict "core height setting" [expr {[setting SRP_CORE_HEIGHT] == 2271.78}] "SRP_CORE_HEIGHT = [setting SRP_CORE_HEIGHT] um, frozen at 2271.78"
 verdict "channel setting" [expr {[setting SRP_CHANNEL] == 100}] "SRP_CHANNEL = [setting SRP_CHANNEL] um, target 100"
 verdict "west inset setting" [expr {[setting SRP_WEST_INSET] == 30}] "SRP_WEST_INSET = [setting SRP_WEST_INSET] um, target 30"
 verdict "halo setting" [expr {[setting SRP_MACRO_HALO] >= 10}] "SRP_MACRO_HALO = [setting SRP_MACRO_HALO] um, at least 10"
