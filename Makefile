@@ -173,12 +173,31 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 	$(SIGNOFF) --early $< --out build/signoff/ci-early
 
 # Sign-off: every stage to GDS and the ECO, the whole run with its record,
-# then the project's own checks; both run even when the first fails
+# then the project's own checks on sign-off's extraction; both run even when
+# the first fails
 # (SIGNOFF_FROM=finish signs off the routed database without the ECO)
 SIGNOFF_FROM ?= eco
 SIGNOFF_RESULTS = $(if $(filter finish,$(SIGNOFF_FROM)),$(RESULTS),$(ECO_RESULTS))
 signoff: $(SIGNOFF_RESULTS)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) -D results=$(SIGNOFF_RESULTS) --record --out build/signoff/srp || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(SIGNOFF_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(SIGNOFF_RESULTS) \
+	  CHECK_PARASITICS=build/signoff/srp/parasitics/slow_1p08V_125C.spef || status=1; \
 	exit $$status
+
+# Proofs that the mutants left by the bench change nothing at the ports; every
+# task named *bad* runs its proof on a bad input from tests/cases and must fail
+FORMAL_OUT ?= build/formal
+FORMAL_PROOFS = ring_core_reset_sync bank_read_valid address_row_group address_beat_lanes bank_capture packer_lanes
+.PHONY: formal
+formal:
+	@mkdir -p $(FORMAL_OUT); failed=0; \
+	for proof in $(FORMAL_PROOFS); do \
+	  for task in $$(sed -n '/^\[tasks\]/,/^$$/{/^\[/d;/^$$/d;s/[: ].*//;p}' formal/$$proof.sby); do \
+	    sby -f -d $(FORMAL_OUT)/$$proof-$$task formal/$$proof.sby $$task > /dev/null; status=$$?; \
+	    case $$task in *bad*) expected=2 ;; *) expected=0 ;; esac; \
+	    if [ $$status -ne $$expected ]; then failed=$$((failed + 1)); fi; \
+	    echo "formal: $$proof $$task $$(cat $(FORMAL_OUT)/$$proof-$$task/status 2>/dev/null || echo ERROR) (rc $$status, expected $$expected)"; \
+	  done; \
+	done; \
+	test $$failed -eq 0

@@ -5,8 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
 Rows 1 to 13 come from the first review of the plan, rows 14 to 17 from a
-second review, and rows 18 to 22 were found while the specification was
-written. Each row names the test or run that covers it. The bench runs are
+second review, rows 18 to 22 were found while the specification was
+written, and row 23 was found in the sign-off reports of run 11. Each row names the test or run that covers it. The bench runs are
 listed in the verification plan.
 
 .. table:: Review findings
@@ -64,4 +64,7 @@ listed in the verification plan.
         would reopen row 3
    22   Data words carry no bit to tell the two words of a crystal     low      The specification fixes the order: first words of a group, then               overlapping-window and eight-sample bench cases
         apart when ``n > 4``                                                    second words, in lane order
+   23   Registers that drive macro pins were not within 0.1 ns of      medium   Hold repair margin of 0.15 ns; ``macro-hold`` reads every macro              ``macro-hold`` at slow and fast in ``func`` and ``shift``;
+        the mean (91 of 414), and the FIFO's ``A_DIN`` had 0.05 ns              input pin's hold at both corners and fails under 0.15 ns; the                skew schedule script (``macro_drivers`` reported)
+        of hold at the fast corner (run 11)                                     0.1 ns rule is reported only
    ==== ============================================================== ======== ============================================================================ ==========================================================

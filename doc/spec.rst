@@ -403,9 +403,15 @@ stage.
    ``out_ready``                 east    func               input 4.3 ns
    ``ring_*``                    south   func               40 ns each way
    ``scan_in*``, ``scan_out*``   south   shift              16 ns each way
+   functional ports, resets      all     shift              16 ns each way
    ============================= ======= ================== =============
 
-The scan budgets are 40% of the ``clk_scan`` period, as for the ring. Every
+The scan budgets are 40% of the ``clk_scan`` period, as for the ring. In shift
+mode the tester drives the functional inputs and resets like scan data, so
+they get the same budget against ``clk_scan``. The implementation SDC carries
+both modes at once, with the shift budgets added to the functional ones, so
+that hold repair sees the shift paths from the ports too (run 11 missed hold
+by 0.075 ns from ``ring_in_valid`` for want of them). Every
 port is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
 
 Clock tree and skew schedule
@@ -418,17 +424,33 @@ group ``sram_early``, planned 1.3 ns before the mean register arrival. The
 SRAM's clock-to-output is 6.6 ns at the slow corner, so the read path gains
 1.3 ns. The same offset pays for the macros' input hold of up to 1.0 ns
 (``A_DIN``, ``B_ADDR``): with the group's 0.15 ns tolerance and 0.3 ns of
-register skew, 1.0 ns would leave -0.26 ns, and 1.3 ns leaves +0.04 ns, so the
-registers that drive macro pins are also kept within 0.1 ns of the mean. The
-write and address paths into the macros give up the same 1.3 ns. In shift
+register skew, 1.0 ns would leave -0.26 ns, and 1.3 ns leaves +0.04 ns. The
+write and address paths into the macros give up the same 1.3 ns.
+
+That budget was worked at the slow corner. The first plan also kept the
+registers that drive macro pins within 0.1 ns of the mean, but the tree
+builder does not place them so (91 of 414 were outside in run 11), and the
+fast corner, where the lines and the register tree scale differently, left the
+FIFO's ``A_DIN`` pins only 0.05 ns of hold. The design therefore protects the
+macro input hold directly. Hold repair works to a margin of 0.15 ns, the
+group's tolerance, on every path, and the project's ``macro-hold`` check reads
+sign-off's layout and extraction at the slow and fast corners in both modes
+and fails if any macro input pin has less than 0.15 ns of hold slack. The
+spread of the macro-driving registers is still reported, as ``macro_drivers``,
+but not judged. In shift
 mode both trees carry ``clk_scan``, so the ``clk_ring`` tree is built to the
 ``clk_core`` register mean arrival.
 
 The tree builder balances the registers and clock gates only, since the SRAM
-clock pins are taken off the net before it runs. Afterwards each facing pair
-of macros gets a buffered line of its own from the ``clk_core`` root, with a
-``sg13g2_buf_16`` every 450 um, and small buffers ahead of the line bring its
-pins to the planned arrival. The ``clk_ring`` root gets small buffers in the
+clock pins are taken off the net before it runs. It leaves the root of each
+gated branch with 16 loads and some high-level nets with long wires, so every
+clock net over the library's fanout limit of 8, or over 0.18 ns of estimated
+slew at the slow corner, is then shared among copies of its buffer, each
+placed at the centre of its loads. Each facing pair of macros gets a buffered
+line of its own from the ``clk_core`` mux, ahead of the register tree's root
+buffer, with a ``sg13g2_buf_16`` every 450 um, and small buffers ahead of the
+line bring its pins to the planned arrival. Taken from the root buffer's
+output, the lines arrived 1.10 ns before the register mean (run 11). The ``clk_ring`` root gets small buffers in the
 same way until its registers, under ``clk_scan``, arrive at the ``clk_core``
 register mean. The offsets are measured on the placed tree at the slow corner,
 so the routed figures of the schedule can differ from the plan by the wire
@@ -525,8 +547,11 @@ The RTL is frozen at commit 8cfe1b7, with ``EVENTS_IN_FLIGHT`` = 4. At that
 commit synthesis gives 554,668 um2 of standard cells (ABC's buffers removed)
 and 1,506,501 um2 of macros, which at 52% sets the core to 1746.24 x
 2271.78 um, and placement counts 34,286 instances without its 6,588 tie cells
-(run 07). A later RTL change needs a reason from a report, a review finding or
-a failing test, and is listed in the runs table.
+(run 07). The floorplan script sets the core and die to these figures, so a
+later synthesis setting cannot move the outline, and the utilization check
+still computes 52% from the frozen RTL's synthesized area. A later RTL change
+needs a reason from a report, a review finding or a failing test, and is
+listed in the runs table.
 
 Floorplan
 ---------
@@ -538,12 +563,26 @@ its supplies on Metal4. Macros are placed R0 or MX only, in facing pairs whose
 pin edges share a 100 um logic channel. The west column holds banks 0 to 3,
 30 um in from the core edge, because the 233 west pins need about 112 um of
 edge at a 0.48 um pitch, more than one channel mouth. The east column holds
-banks 4 to 7 and, at the south, the FIFO pair. A spine of about 300 um between
-the columns holds the queue and expander (north), coverage, address generator
-and crossbar (centre) and the packer (south). Every channel opens on the spine.
-Samples enter at the west channel mouths, clusters over the spine's north end,
-the output stream leaves at the FIFO channel's east mouth, and the ring,
-clocks, resets and test ports sit over the spine's south end.
+banks 4 to 7 and, at the south, the FIFO pair. A spine of 345 um between the
+columns holds the crossbar at its centre and the packer from there to the
+south. Every channel opens on the spine. Samples enter at the west channel
+mouths, clusters over the spine's north end, the output stream leaves at the
+FIFO channel's east mouth, and the ring, clocks, resets and test ports sit
+over the spine's south end.
+
+The macro stack is 1,659 um tall in a core of 2,272 um, so a band of about
+600 um across the whole width lies north of it. The placer fills that band
+from the cluster pins outward, in the order of the data flow: the cluster
+queue and the window expander over the spine's north end, the coverage stage
+west of them, and the address generator where the band meets the spine, at
+the mouths of the upper channels. The packer, about a third of the cell area,
+fills the spine and the space west of the FIFO pair, where the west column
+has no macros. The placement picture coloured by unit (``runs/srp_units.png``)
+shows this. The band's north-east and north-west corners stay empty, because
+the outline is set by the 52% utilization and the 1.3 aspect ratio, not by the
+logic, and no pin or macro pulls cells there. The coverage loop stays inside
+the band (coverage, expander and address generator side by side), and only the
+bank read requests and the read data cross the channel mouths.
 
 The grid has Metal1 rails, Metal5 horizontal straps over the macros that cross
 their Metal4 supply pins, and TopMetal1 vertical straps, which are the block's

@@ -24,7 +24,7 @@ CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_
 CHECK_SLOW_LIBS = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: xprop scan-flush clock-report hold-report util-report top-metal2 own-checks own-checks-cases
+.PHONY: xprop scan-flush clock-report hold-report util-report top-metal2 macro-hold own-checks own-checks-cases
 
 # Four-state reset check of the synthesized and final netlists
 xprop:
@@ -67,10 +67,41 @@ top-metal2:
 	$(CHECK_KLAYOUT_PYTHON) scripts/check_top_metal2.py --gds $(CHECK_GDS) --top srp \
 	  --report $(CHECK_REPORTS)/top_metal2.rpt
 
-# All six, each run even when an earlier one fails
+# Hold at every SRAM input pin, in both modes at the slow and fast corners, on
+# sign-off's layout and extraction. The SRAM has no -40 C view, so its fast
+# corner is read from the -55 C one.
+CHECK_SIGNOFF ?= build/signoff/srp
+CHECK_MACRO_HOLD_MARGIN ?= 0.15
+CHECK_SRAM_LIB = $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+MACRO_HOLD_CORNERS = slow_1p08V_125C/slow_1p08V_125C fast_1p32V_m40C/fast_1p32V_m55C
+macro-hold:
+	@mkdir -p $(CHECK_REPORTS) $(CHECK_BUILD)/macro_hold && rm -f $(CHECK_REPORTS)/macro_hold.rpt
+	@rm -f $(CHECK_BUILD)/macro_hold/*.rpt $(CHECK_BUILD)/macro_hold/*.log; \
+	failed=""; \
+	for mode in func shift; do \
+	  for corners in $(MACRO_HOLD_CORNERS); do \
+	    corner=$${corners%/*}; \
+	    session=$(CHECK_BUILD)/macro_hold/$${mode}_$$corner; \
+	    echo "macro-hold: $$mode $$corner"; \
+	    MACRO_HOLD_DB=$(CHECK_SIGNOFF)/layout/final.odb MACRO_HOLD_SPEF=$(CHECK_SIGNOFF)/parasitics/$$corner.spef \
+	      MACRO_HOLD_LIBS="$(CHECK_PLATFORM)/lib/sg13g2_stdcell_$$corner.lib $(CHECK_SRAM_LIB)_$${corners#*/}.lib" \
+	      MACRO_HOLD_SDC=$$(test $$mode = func && echo $(CHECK_FUNC_SDC) || echo $(CHECK_SHIFT_SDC)) \
+	      MACRO_HOLD_MODE=$$mode MACRO_HOLD_CORNER=$$corner MACRO_HOLD_MARGIN=$(CHECK_MACRO_HOLD_MARGIN) \
+	      MACRO_HOLD_REPORT=$$session.rpt $(CHECK_OPENROAD) scripts/macro_hold.tcl > $$session.log 2>&1 \
+	      || failed="$$failed $${mode}_$$corner"; \
+	    if [ -f $$session.rpt ]; then cat $$session.rpt >> $(CHECK_REPORTS)/macro_hold.rpt; \
+	    else echo "macro-hold: FAIL $$mode $$corner wrote no report, see $$session.log" >> $(CHECK_REPORTS)/macro_hold.rpt; fi; \
+	    echo >> $(CHECK_REPORTS)/macro_hold.rpt; \
+	  done; \
+	done; \
+	grep "^macro-hold: " $(CHECK_REPORTS)/macro_hold.rpt; \
+	if [ -n "$$failed" ]; then echo "macro-hold: FAIL in$$failed" | tee -a $(CHECK_REPORTS)/macro_hold.rpt; exit 1; fi; \
+	echo "macro-hold: PASS" | tee -a $(CHECK_REPORTS)/macro_hold.rpt
+
+# All seven, each run even when an earlier one fails
 own-checks:
 	@failed=""; \
-	for check in xprop scan-flush clock-report hold-report util-report top-metal2; do \
+	for check in xprop scan-flush clock-report hold-report util-report top-metal2 macro-hold; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -95,6 +126,7 @@ own-checks-cases:
 	grep -q "MISS sram_early has a pin -1.675 ns off the mean, limit 1.5" $(CASE_BUILD)/clock_report.rpt
 	grep -q "MISS 1 clock-tree pins over 0.3 ns" $(CASE_BUILD)/clock_report.rpt
 	grep -q "^   ..sram_early.. .* missed " $(CASE_BUILD)/skew_schedule.rst
+	grep -q "^macro_drivers: .* judged pin by pin at both corners by macro-hold" $(CASE_BUILD)/clock_report.rpt
 	HOLD_DESIGN=tests/cases/hold_heavy.v HOLD_LEFS="$(CHECK_LEFS)" HOLD_TOP=srp HOLD_LOGS=tests/cases/hold_heavy.log \
 	  HOLD_LIMIT_PCT=8 HOLD_REPORT=$(CASE_BUILD)/hold_report.rpt $(CHECK_OPENROAD) scripts/hold_report.tcl; \
 	  test $$? -eq 1 && grep -q "hold-report: FAIL" $(CASE_BUILD)/hold_report.rpt
@@ -117,4 +149,17 @@ own-checks-cases:
 	  UTIL_LIBS="$(CHECK_SLOW_LIBS)" UTIL_TOP=srp UTIL_TARGET_PCT=52 UTIL_TOLERANCE_PCT=0.5 \
 	  UTIL_REPORT=$(CASE_BUILD)/util_report.rpt $(CHECK_OPENROAD) scripts/util_report.tcl; \
 	  test $$? -eq 1 && grep -q "util-report: FAIL" $(CASE_BUILD)/util_report.rpt
+	MACRO_HOLD_LEFS="$(CHECK_LEFS)" MACRO_HOLD_NETLIST=tests/cases/macro_hold_late_clock.v \
+	  MACRO_HOLD_DB=$(CASE_BUILD)/macro_hold_late_clock.odb $(CHECK_OPENROAD) tests/cases/macro_hold_layout.tcl
+	for name in macro_hold_late_clock macro_hold_missing; do \
+	  MACRO_HOLD_DB=$(CASE_BUILD)/macro_hold_late_clock.odb MACRO_HOLD_SPEF=tests/cases/$$name.spef \
+	    MACRO_HOLD_LIBS="$(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CHECK_SRAM_LIB)_slow_1p08V_125C.lib" \
+	    MACRO_HOLD_SDC=tests/cases/macro_hold_late_clock.sdc MACRO_HOLD_MODE=func MACRO_HOLD_CORNER=slow_1p08V_125C \
+	    MACRO_HOLD_MARGIN=0.15 MACRO_HOLD_REPORT=$(CASE_BUILD)/$$name.rpt $(CHECK_OPENROAD) scripts/macro_hold.tcl; \
+	  test $$? -eq 1 && grep -q "^macro-hold: FAIL" $(CASE_BUILD)/$$name.rpt || exit 1; \
+	done
+	grep -q "MISS 4 pins have a hold slack below 0.150 ns, worst -" $(CASE_BUILD)/macro_hold_late_clock.rpt
+	grep -q "MISS 1 pins have no hold check, such as macro/A_DIN.1." $(CASE_BUILD)/macro_hold_late_clock.rpt
+	grep -q "^  A_BIST_EN = 0  *every macro" $(CASE_BUILD)/macro_hold_late_clock.rpt
+	grep -q "macro-hold: FAIL missing input tests/cases/macro_hold_missing.spef" $(CASE_BUILD)/macro_hold_missing.rpt
 	@echo "every check failed on its case, as it must"
