@@ -135,6 +135,7 @@ proc srp_clock::split_net {net count} {
     return 1
   }
   set groups [list [loads $net]]
+  set count [expr {min($count, [llength [lindex $groups 0]])}]
   while {[llength $groups] < $count} {
     set widest 0
     for {set index 0} {$index < [llength $groups]} {incr index} {

@@ -14,7 +14,9 @@ export PRE_CTS_TCL = $(SRP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(SRP_FLOW)/post_cts.tcl
 
 # Margins for repair after the tree and at global route. Run 11 lost 0.32 ns
-# of setup and 0.1 ns of hold between global route and sign-off's extracted
-# parasitics, and a hold margin of 0.03 ns left shift-mode paths at -0.075.
+# of setup between global route and sign-off's extracted parasitics, and a
+# hold margin of 0.03 ns left shift-mode paths at -0.075. The macro inputs
+# need the schedule's 0.15 ns tolerance left at both corners, and the write
+# data of the far macros had only 0.05 ns at the fast corner (run 11).
 export SETUP_SLACK_MARGIN = 0.3
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15

@@ -48,7 +48,7 @@ set_propagated_clock [all_clocks]
 srp_clock::update
 set slow_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [llength [srp_clock::loads $net]] < 2} {
     continue
   }
   set worst 0.0
