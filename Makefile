@@ -197,7 +197,7 @@ formal:
 	    sby -f -d $(FORMAL_OUT)/$$proof-$$task formal/$$proof.sby $$task > /dev/null; status=$$?; \
 	    case $$task in *bad*) expected=2 ;; *) expected=0 ;; esac; \
 	    if [ $$status -ne $$expected ]; then failed=$$((failed + 1)); fi; \
-	    echo "formal: $$proof $$task $$(cat $(FORMAL_OUT)/$$proof-$$task/status 2>/dev/null || echo ERROR) (rc $$status, expected $$expected)"; \
+	    echo "formal: $$proof $$task $$(cut -d" " -f1 $(FORMAL_OUT)/$$proof-$$task/status 2>/dev/null || echo ERROR) (rc $$status, expected $$expected)"; \
 	  done; \
 	done; \
 	test $$failed -eq 0

@@ -223,30 +223,90 @@ The capacity run catches the mutant that adds a header in flight to the header
 room sum in every cycle. It keeps one more place in reserve, which shows only
 when headers arrive from rest, so the round with clusters three cycles apart
 sees 547 clusters taken instead of at least 548, while back to back it still
-takes 550. The four survivors change nothing that the ports can show under the
-specification:
+takes 550.
+
+Five mutants survive (four kinds, since a bank read register is drawn once in
+each draw). No port shows four of them, which the proofs in ``formal/`` show,
+and ``make formal`` runs all of them. Each proof also has a task that runs it
+on a bad input from ``tests/cases/`` and must fail, and the target fails when a
+proof does not pass or a bad input is not caught.
 
 .. table:: Surviving mutants
 
-   ======================================================== ===================================================================
-   Mutant                                                   Why no port shows it
-   ======================================================== ===================================================================
-   first stage of the ring side's core-reset synchronizer   It differs only in the first ``clk_ring`` cycle after the ring
-   never reset                                              leaves reset, where it shows the core running one edge early. The
-                                                            status request's synchronizer, reset with it, shows no request in
-                                                            that cycle, so nothing is captured, and after the second edge both
-                                                            versions are in the same state.
-   row group bit inverted for group 3, lane 4               That lane is row r0 + 6, always outside the window, and the
-                                                            mutant reads row r0 - 2, also outside. Coverage selects neither.
-   bank read enable and capture valid never reset (one in   One extra macro read or capture in the cycle after the core reset
-   each draw)                                               is asserted. Both registers clear at the first edge of the reset,
-                                                            and afterwards the crossbar takes bank data only for an issued
-                                                            beat, by which time the capture register holds that beat's word.
-   data word flag of sample 0 dropped for two or more       Expiry is sticky per beat, so sample 1 is flagged whenever sample
-   samples                                                  0 is. Only a parity error on sample 0 alone would show it, and no
-                                                            legal input makes one.
-   ======================================================== ===================================================================
+   ===================================================== ===================================== ==============================================================
+   Mutant                                                Proof                                 What it shows
+   ===================================================== ===================================== ==============================================================
+   first stage of the ring side's core-reset             ``ring_core_reset_sync.sby``,         The ring node, with the clock muxes and reset synchronizers
+   synchronizer never reset (``srp_sync.sv`` line 14)    task ``mutant``                       that feed it in ``srp`` (``formal/ring_unit.sv``), drives
+                                                                                               ``ring_out_valid``, ``ring_out_data`` and ``max_age`` exactly
+                                                                                               as the frozen one, with ``test_mode`` held at either value.
+   bank 6 read enable register never reset               ``bank_read_valid.sby``,              The bank's ``read_data`` is unchanged
+   (``srp_bank.sv`` line 24, control draw)               task ``mutant``                       (``formal/bank_unit.sv``). The extra macro read in the cycle
+                                                                                               after the reset moves only the macro output, and a capture
+                                                                                               always follows a fresh read.
+   row group bit inverted for group 3, lane 4            ``address_row_group.sby``,            The expander's mask lies in its rows and spans at most five
+   (``srp_address_gen.sv`` line 130)                     tasks ``expander``, ``coverage``,     (``rows_check`` on the window registers). Given that, the
+                                                         ``address_gen``                       coverage stage's selected crystals lie in the job's rows
+                                                                                               (``rows_check`` on the job outputs). Given that, the address
+                                                                                               generator's lane 28 of an incoming job equals the mutant's
+                                                                                               (``lane_check``), so both are 0. All in
+                                                                                               ``formal/window_rows.sv``.
+   bank 3 capture valid never reset                      ``bank_capture.sby``, task            Banks and crossbar (``formal/read_unit.sv``) give the same
+   (``srp_bank.sv`` line 24, all draw)                   ``mutant``, with                      ``lane_valid`` and ``lane_sample``, and the same ``lane_flag``
+                                                         ``address_beat_lanes.sby`` and        while the lane is valid, when every beat reads the banks of its
+                                                         ``packer_lanes.sby``                  lanes. ``beat_lanes_check`` (``formal/read_lanes.sv``) proves
+                                                                                               that of the address generator, given the job rows above.
+                                                                                               ``incoming_check`` (``formal/packer_lanes.sv``) proves that a
+                                                                                               data word takes a lane's flag and sample from the crossbar
+                                                                                               only while the lane is valid. The lane buffer writes them
+                                                                                               under the same enable.
+   data word flag of sample 0 dropped for two or more    none                                  Not proved, see below.
+   samples (``srp_packer.sv`` line 446)
+   ===================================================== ===================================== ==============================================================
+
+The miters compare the frozen unit with a copy to which the run applies the
+mutant as a netlist edit in Yosys (the register's reset input tied off), so the
+RTL files are read unchanged. Every proof starts with all registers at zero,
+as the sign-off command's own proofs do, so other power-up states are not
+covered. Inputs are free in every cycle, resets included, apart from the
+window and beat conditions that the table names. ``scan_en`` is held at 0 and ``test_mode`` at 0 or a
+constant, as in mode ``func``. Two models stand in for kit parts. The clock
+gate cell is a latch and an AND gate (``formal/cells.v``). A bank macro
+(``formal/sram.v``) returns a free word at each read, and where both copies of
+a miter hold a macro the run joins their words. That is exact, because both
+copies read the same address in the same cycle, and it covers every memory
+content. The assume-guarantee chain holds because each unit's proof leaves its
+other inputs free. The miters run on abc pdr and the unit properties on
+smtbmc with z3 (k-induction, depth 4). The bad case of ``bank_capture`` is a
+bounded search on smtbmc, because the trace writer fails on abc's answer for
+that model.
+
+.. table:: Bad inputs
+
+   ========================================== ======================================================================== ======================
+   Proof, task                                Bad input                                                                Result
+   ========================================== ======================================================================== ======================
+   ``ring_core_reset_sync``, ``bad_case``     ``formal_ring_reset_sync_stuck.ys``: the synchronizer's input tied high  fails
+   ``bank_read_valid``, ``bad_case``          ``formal_bank_capture_early.ys``: capture enabled one cycle early        fails
+   ``address_row_group``, ``expander_bad``    ``formal_expander_seven_rows.sv``: a 7 x 7 window                        fails
+   ``address_row_group``, ``coverage_bad``    ``formal_coverage_row_first_zero.ys``: first job row loaded as 0         fails
+   ``address_row_group``, ``address_gen_bad`` ``formal_job_rows_free.ys``: job rows not assumed                        fails
+   ``address_beat_lanes``, ``bad_case``       ``formal_address_gen_short_group.sv``: first row group reads three banks fails
+   ``bank_capture``, ``bad_case``             ``formal_bank_capture_stuck.ys``: bank 3 never captures                  fails (bounded search)
+   ``packer_lanes``, ``bad_case``             ``formal_packer_stock_early.sv``: lane register counted while not valid  fails
+   ========================================== ======================================================================== ======================
+
+The flag mutant is not proved. It changes a word only when sample 0 is flagged
+and no later sample of the word is. Expiry is sticky from beat to beat within a
+job, so that needs a parity error on sample 0 alone, and no legal input makes
+one: every word the block writes carries its parity, and only periods written
+since the core reset are read. A proof has to follow the beats of a group
+through the crossbar into the lane buffer and show that a word never takes
+samples of two groups, which needs the address generator, crossbar and packer
+in one model. The bench does not show it either, because every run sees
+exactly one flag per word, and the model already rejects a flag on a data word
+whose job cannot have expired.
 
 The reset runs place resets of each kind at 25 ns steps across a status read
-and make the first access right after each release, which is where the first
-and third rows could show. Neither mutant is caught there.
+and make the first access right after each release, which is where the first,
+second and fourth rows would show if they could.
