@@ -5,8 +5,13 @@ proc elapsed {} {
   format "%.1f min" [expr {([clock seconds] - $::block_start) / 60.0}]
 }
 
-# The router writes its markers here, which a clean build has not made yet
-file mkdir $::env(REPORTS_DIR)
+# Each session does one step, named by ECO_STEP (see flow/eco.mk):
+#   measure  extracts ECO_INPUT at both corners, reports it and judges the round
+#   repair   repairs ECO_INPUT against the last extraction and routes the changes
+#   fill     fills ECO_INPUT and writes it as the variant's 6_1_fill
+set step $::env(ECO_STEP)
+set round $::env(ECO_ROUND)
+file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR) $::env(OBJECTS_DIR) $::env(LOG_DIR)
 
 # Libraries, database and constraints
 define_corners {*}$::env(CORNERS)
@@ -15,11 +20,14 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $library
   }
 }
-read_db $::env(ECO_SOURCE)/6_final.odb
+read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SRP_ROOT)/constraints/srp_flow.sdc
 set_propagated_clock [all_clocks]
+source $::env(SRP_FLOW)/eco_clock.tcl
+source $::env(SRP_FLOW)/clock_procs.tcl
+set srp_clock::serial [expr {1000 * ($round eq "final" ? 0 : $round)}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -28,25 +36,15 @@ if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {
   set footprint -match_cell_footprint
 }
 
-# Extraction
-# The kit has one set of extraction rules. The slow corner is read with 12%
-# more capacitance than nominal and the fast one with 12% less, as sign-off
-# reads them, by scaling the capacitance unit of the extracted SPEF.
-define_process_corner -ext_model_index 0 nominal
-proc read_parasitics {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set nominal $::env(OBJECTS_DIR)/$name.spef
-  write_spef $nominal
-  set file [open $nominal]
-  set spef [read $file]
-  close $file
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::env(OBJECTS_DIR)/${name}_$corner.spef
-    set file [open $scaled w]
-    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-    close $file
-    read_spef -corner $corner $scaled
-  }
+# Fill
+if {$step eq "fill"} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  puts "eco: [file tail $::env(ECO_INPUT)] filled and written ([elapsed])"
+  exit
 }
 
 # Macro input nets
@@ -88,6 +86,20 @@ proc signal_loads {net} {
   return $loads
 }
 
+# Clock nets whose register clock pins see more than 0.2 ns at the slow
+# corner, which is the specification's 150 ps at the typical one with some
+# margin (typical slews are about 0.7 of slow ones here)
+proc slow_clock_nets {} {
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 0.2} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
 # Figures
 proc report_figures {label} {
   set fanout 0
@@ -107,17 +119,109 @@ proc report_figures {label} {
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout $fanout \
-    macro_slew [dict size [macro_input_nets]]]
-  puts [format "eco %-16s setup %7.3f ns  tns %8.3f ns  hold slow %7.3f ns  fast %7.3f ns  violations: slew %3d  capacitance %2d  fanout %2d  macro nets %2d  (%s)" \
+    macro_slew [dict size [macro_input_nets]] \
+    schedule [srp_eco_clock::trim_schedule 0] \
+    clock_slew [llength [slow_clock_nets]]]
+  puts [format "eco %-16s setup %7.3f ns  tns %8.3f ns  hold slow %7.3f ns  fast %7.3f ns  violations: slew %3d  capacitance %2d  fanout %2d  macro nets %2d  clock groups off %d  slow clock nets %d  (%s)" \
     $label {*}[dict values $::figures] [elapsed]]
 }
-proc figures_clean {} {
-  dict with ::figures {
-    expr {$setup >= 0 && $hold_slow >= 0 && $hold_fast >= 0 && $slew == 0 && $capacitance == 0 && $fanout == 0 && $macro_slew == 0}
+proc figures_clean {figures} {
+  dict with figures {
+    expr {$setup >= 0 && $hold_slow >= 0 && $hold_fast >= 0 && $slew == 0 && $capacitance == 0 && $fanout == 0 && $macro_slew == 0 && $schedule == 0 && $clock_slew == 0}
   }
 }
 
-# Placement, to find the cells that a round added or changed
+# Parasitics of round N's result are kept as eco_N_slow.spef and eco_N_fast.spef,
+# its figures and verdict as 6_0_eco_N.figures and .verdict
+proc parasitics_file {round corner} {
+  return $::env(OBJECTS_DIR)/eco_${round}_$corner.spef
+}
+proc figures_file {round} {
+  return $::env(REPORTS_DIR)/6_0_eco_$round.figures
+}
+
+# Extraction
+# extract_parasitics rewrites every wire of the block in memory (it orders
+# them into paths and drops the router's patches), and detailed_route cannot
+# read such wires back (DRT-1010, a non-orthogonal wire where a path ends in
+# a wire extension). A database is therefore extracted only in a session of
+# its own, which never writes it, and the repair reads the SPEF files.
+if {$step eq "measure"} {
+  # Via resistance as sign-off sets it for extraction, in ohms
+  foreach {via resistance} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+    set_layer_rc -via $via -resistance [expr {$resistance / [sta::resistance_ui_sta 1.0]}]
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set nominal $::env(OBJECTS_DIR)/eco_${round}_nominal.spef
+  write_spef $nominal
+  set file [open $nominal]
+  set spef [read $file]
+  close $file
+
+  # The kit has one set of extraction rules. The slow corner is read with 12%
+  # more capacitance than nominal and the fast one with 12% less, as sign-off
+  # reads them, by scaling the capacitance unit of the SPEF.
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open [parasitics_file $round $corner] w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner [parasitics_file $round $corner]
+  }
+  file delete $nominal
+  if {$round == 0} {
+    report_figures input
+  } else {
+    report_figures "round $round"
+  }
+  set file [open [figures_file $round] w]
+  puts $file $::figures
+  close $file
+
+  # Verdict
+  # A round is kept only if no class got worse than in its input: setup and
+  # hold slack (a slack that stays met does not count as worse), and the
+  # counts of slew, capacitance, fanout and macro-pin slew misses.
+  set verdict keep
+  if {$round > 0} {
+    set file [open [figures_file [expr {$round - 1}]]]
+    set before [read $file]
+    close $file
+    set worse {}
+    foreach class {setup hold_slow hold_fast} {
+      set old [dict get $before $class]
+      set new [dict get $::figures $class]
+      if {$new < 0 && $new < $old - 0.0005} {
+        lappend worse $class
+      }
+    }
+    foreach class {slew capacitance fanout macro_slew schedule clock_slew} {
+      if {[dict exists $before $class] && [dict get $::figures $class] > [dict get $before $class]} {
+        lappend worse $class
+      }
+    }
+    if {[llength $worse] > 0} {
+      set verdict reject
+      puts "eco: round $round is rejected, worse in: [join $worse {, }]"
+    }
+  }
+  if {$verdict eq "keep" && [figures_clean $::figures]} {
+    set verdict clean
+  }
+  set file [open $::env(REPORTS_DIR)/6_0_eco_$round.verdict w]
+  puts $file $verdict
+  close $file
+  puts "eco: round $round verdict $verdict ([elapsed])"
+  exit
+}
+
+# Repair from here on
+foreach corner {slow fast} {
+  read_spef -corner $corner [parasitics_file [expr {$round - 1}] $corner]
+}
+report_figures "round [expr {$round - 1}]"
+
+# Placement and connectivity, to find what a round changed
 proc placement_snapshot {} {
   set places [dict create]
   foreach inst [$::block getInsts] {
@@ -125,10 +229,98 @@ proc placement_snapshot {} {
   }
   return $places
 }
+proc net_snapshot {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
 proc destroy_wires {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+}
+
+# Wires of changed nets
+# A net loses its wires when a pin was added to it or taken off, or when a
+# cell on it is new, moved, flipped or swapped for another master. Every
+# other net keeps its detailed route.
+proc destroy_changed_wires {places pins} {
+  set changed [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]
+        || [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      dict set changed $name 1
+    }
+  }
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set names {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [[$iterm getInst] getName]
+      lappend names $inst/[[$iterm getMTerm] getName]
+      if {[dict exists $changed $inst]} {
+        set moved 1
+      }
+    }
+    if {$moved || ![dict exists $pins $name] || [dict get $pins $name] ne [lsort $names]} {
+      if {[$net getWire] ne "NULL"} {
+        destroy_wires $net
+        incr count
+      }
+    }
+  }
+  puts "eco: [dict size $changed] cells new or changed, wires of $count nets removed ([elapsed])"
+}
+
+# Legalization of new and resized cells only
+proc legalize {places} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
+        && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Global route of the changed nets
+# global_route -end_incremental routes the nets that the edits since
+# -start_incremental touched; a net without wires must then have guides.
+proc route_global_changes {} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+  set missing 0
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
+        && [llength [$net getITerms]] + [$net getBTermCount] > 1} {
+      puts "eco: net [$net getName] has neither wires nor guides"
+      incr missing
+    }
+  }
+  if {$missing > 0} {
+    error "ECO: $missing nets have no global route"
   }
 }
 
@@ -144,165 +336,197 @@ proc route_detailed {} {
   puts "eco: detailed route ends with $violations violations ([elapsed])"
 }
 
-# Starting figures
-read_parasitics eco_start
-report_figures start
-remove_fillers
-
-# Rounds of repair, placement, routing and extraction
-set rounds 3
-set setup_margin 0.05
-set buffer_cell sg13g2_buf_4
-for {set round 1} {$round <= $rounds} {incr round} {
-  set places [placement_snapshot]
-
-  # Buffers at the macro pins
-  # A long net to a macro pin is limited by its wire resistance at the far
-  # end, which a stronger driver does not cure, so a buffer is placed in the
-  # channel beside the pins. For a facing pair the middle of the pins lies in
-  # the channel, and a single pin gets it 15 um out from its macro's edge.
-  global_route -start_incremental
-  set macro_buffers 0
-  dict for {name loads} [macro_input_nets] {
-    set x 0
-    set y 0
-    foreach pin $loads {
-      set iterm [sta::sta_to_db_pin $pin]
-      set box [$iterm getBBox]
-      set macro [[$iterm getInst] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-      if {[$box yMin] > ([$macro yMin] + [$macro yMax]) / 2} {
-        set outward 15
-      } else {
-        set outward -15
-      }
+# Antenna diodes
+# A diode is placed by hand beside each gate that check_antennas reports, and
+# its net is routed again. A gate that still fails with a diode beside it
+# (the diode can land on a different branch of the net) gets a buffer in
+# front of it instead, whose input gate is three times the area of a flop's
+# data input.
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      set diode_master $master
     }
-    set dbu [$block getDbUnitsPerMicron]
-    set x [expr {$x / [llength $loads] / $dbu}]
-    set y [expr {$y / [llength $loads] / $dbu}]
-    if {[llength $loads] == 1} {
-      set y [expr {$y + $outward}]
-    }
-    insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
-      -buffer_name macro_input_buffer -net_name macro_input
-    incr macro_buffers
-  }
-  puts "eco: $macro_buffers buffers at macro pins"
-
-  # Clock nets over the fanout limit
-  # The tree builder left a clock buffer with 16 loads against the kit's
-  # limit of 8. A copy of the buffer on the same input takes the half of the
-  # loads that lies farthest from it, so both halves keep their delay.
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    set loads [signal_loads $net]
-    if {$driver eq "NULL" || [llength $loads] <= 8} {
-      continue
-    }
-    set source [$driver getInst]
-    set copy [odb::dbInst_create $block [$source getMaster] [$source getName]_split]
-    $copy setLocation {*}[$source getLocation]
-    $copy setOrient [$source getOrient]
-    $copy setPlacementStatus PLACED
-    set split_net [odb::dbNet_create $block [$net getName]_split]
-    $split_net setSigType CLOCK
-    foreach iterm [$source getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      }
-    }
-    [$copy findITerm [[$driver getMTerm] getName]] connect $split_net
-    set origin [$source getLocation]
-    set ordered {}
-    foreach iterm $loads {
-      set box [[$iterm getInst] getBBox]
-      lappend ordered [list [expr {abs([$box xMin] - [lindex $origin 0]) + abs([$box yMin] - [lindex $origin 1])}] $iterm]
-    }
-    foreach entry [lrange [lsort -real -decreasing -index 0 $ordered] 0 [expr {[llength $loads] / 2 - 1}]] {
-      set iterm [lindex $entry 1]
-      $iterm disconnect
-      $iterm connect $split_net
-    }
-    puts "eco: [$net getName] split into two nets of [expr {[llength $loads] - [llength $loads] / 2}] and [expr {[llength $loads] / 2}] loads"
-  }
-  global_route -end_incremental
-
-  # Repair
-  repair_design -slew_margin 20 -cap_margin 10 {*}$footprint -verbose
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$footprint -verbose
-  repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$footprint -verbose
-  set rebuffers 0
-  foreach inst [$block getInsts] {
-    if {[string match rebuffer* [$inst getName]] && ![dict exists $places [$inst getName]]} {
-      incr rebuffers
-    }
-  }
-  puts "eco: $rebuffers new rebuffer cells"
-  report_figures "round $round estimated"
-
-  # Legalization of new and resized cells only
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name]
-        && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  # Wires and guides
-  # detailed_route cannot read back the wires of this database. Run on the
-  # changed nets alone, it stops with DRT-1010 (a non-orthogonal wire, where
-  # a path ends in a wire extension), and with those nets cleared as well it
-  # reports some 400,000 shorts and area violations that do not go away.
-  # Every signal wire is therefore removed and the design is routed again.
-  # The global route is redone too, because the resizer's own incremental
-  # routes leave its new nets without guides.
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name]
-        || [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      incr changed
-    }
-  }
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      destroy_wires $net
-    }
-  }
-  puts "eco: $changed cells new or changed ([elapsed])"
-  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt -verbose
-
-  # Routing and antennas
-  route_detailed
-  for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
-    repair_antennas
-    route_detailed
-  }
-
-  read_parasitics eco_round$round
-  report_figures "round $round"
-  if {[figures_clean]} {
-    break
   }
 }
+set diode_count 0
+set diode_pins [dict create]
+set antenna_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+proc antenna_pins {} {
+  set report $::env(REPORTS_DIR)/6_eco_antennas.rpt
+  if {[check_antennas -report_file $report] == 0} {
+    return {}
+  }
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set pins {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*Pin:\s+(\S+)/([^/\s]+)\s} $line -> inst mterm]} {
+      set pin [list $inst $mterm]
+    } elseif {[regexp {^Net:} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+      lappend pins $pin
+      set pin ""
+    }
+  }
+  return $pins
+}
+proc insert_diodes {pins} {
+  foreach entry $pins {
+    lassign $entry name mterm
+    set inst [$::block findInst $name]
+    set iterm [$inst findITerm $mterm]
+    set net [$iterm getNet]
+    if {[dict exists $::diode_pins $name/$mterm]} {
+      incr ::diode_count
+      set buffer [odb::dbInst_create $::block $::antenna_buffer_master eco_${::round}_antenna_buffer_$::diode_count]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      set gate_net [odb::dbNet_create $::block eco_${::round}_antenna_net_$::diode_count]
+      $iterm disconnect
+      $iterm connect $gate_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $gate_net
+      continue
+    }
+    dict set ::diode_pins $name/$mterm 1
+    set diode [odb::dbInst_create $::block $::diode_master eco_${::round}_antenna_diode_[incr ::diode_count]]
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    foreach diode_iterm [$diode getITerms] {
+      if {[$diode_iterm getIoType] eq "INPUT"} {
+        $diode_iterm connect $net
+      }
+    }
+  }
+  puts "eco: [llength $pins] antenna diodes or buffers"
+}
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+remove_fillers
+set places [placement_snapshot]
+set pins [net_snapshot]
+set setup_margin 0.05
+set buffer_cell sg13g2_buf_4
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "eco: written ([elapsed])"
+# Nets that the repair changes are estimated from placement, while the others
+# keep their extracted parasitics. The global router follows the edits
+# through its incremental mode and routes only the nets that they touch.
+est::set_parasitics_src placement
+global_route -start_incremental
+
+# Skew schedule on the extracted clock tree
+puts "eco: [srp_eco_clock::trim_schedule] clock groups trimmed"
+
+# Buffers at the macro pins
+# A long net to a macro pin is limited by its wire resistance at the far
+# end, which a stronger driver does not cure, so a buffer is placed in the
+# channel beside the pins. For a facing pair the middle of the pins lies in
+# the channel, and a single pin gets it 15 um out from its macro's edge.
+set macro_buffers 0
+dict for {name loads} [macro_input_nets] {
+  set x 0
+  set y 0
+  foreach pin $loads {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    if {[$box yMin] > ([$macro yMin] + [$macro yMax]) / 2} {
+      set outward 15
+    } else {
+      set outward -15
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {$x / [llength $loads] / $dbu}]
+  set y [expr {$y / [llength $loads] / $dbu}]
+  if {[llength $loads] == 1} {
+    set y [expr {$y + $outward}]
+  }
+  insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
+    -buffer_name macro_input_buffer -net_name macro_input
+  incr macro_buffers
+}
+puts "eco: $macro_buffers buffers at macro pins"
+
+# Clock nets over the fanout limit
+# The tree builder left a clock buffer with 16 loads against the kit's
+# limit of 8. A copy of the buffer on the same input takes the half of the
+# loads that lies farthest from it, so both halves keep their delay.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set loads [signal_loads $net]
+  if {$driver eq "NULL" || [llength $loads] <= 8} {
+    continue
+  }
+  set source [$driver getInst]
+  set copy [odb::dbInst_create $block [$source getMaster] [$source getName]_split]
+  $copy setLocation {*}[$source getLocation]
+  $copy setOrient [$source getOrient]
+  $copy setPlacementStatus PLACED
+  set split_net [odb::dbNet_create $block [$net getName]_split]
+  $split_net setSigType CLOCK
+  foreach iterm [$source getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$copy findITerm [[$driver getMTerm] getName]] connect $split_net
+  set origin [$source getLocation]
+  set ordered {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    lappend ordered [list [expr {abs([$box xMin] - [lindex $origin 0]) + abs([$box yMin] - [lindex $origin 1])}] $iterm]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ordered] 0 [expr {[llength $loads] / 2 - 1}]] {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  puts "eco: [$net getName] split into two nets of [expr {[llength $loads] - [llength $loads] / 2}] and [expr {[llength $loads] / 2}] loads"
+}
+
+# Clock nets over the slew target, each shared between two copies of its buffer
+foreach net [slow_clock_nets] {
+  set name [$net getName]
+  puts "eco: $name split for slew into [srp_clock::split_net $net 2] nets"
+}
+
+# Repair
+repair_design -slew_margin 20 -cap_margin 10 {*}$footprint -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$footprint -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$footprint -verbose
+report_figures "round $round estimated"
+
+# Legalization and routing of the changes
+legalize $places
+destroy_changed_wires $places $pins
+route_global_changes
+route_detailed
+
+# Antennas
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set violations [antenna_pins]
+  if {[llength $violations] == 0} {
+    break
+  }
+  set places [placement_snapshot]
+  set pins [net_snapshot]
+  global_route -start_incremental
+  insert_diodes $violations
+  legalize $places
+  destroy_changed_wires $places $pins
+  route_global_changes
+  route_detailed
+}
+puts "eco: [check_antennas] nets with antenna violations"
+
+write_db $::env(RESULTS_DIR)/6_0_eco_$round.odb
+puts "eco: round $round written ([elapsed])"

@@ -168,6 +168,11 @@ proc trim {load_iterm pins clock target prefix} {
 }
 
 # SRAM groups to the register mean less the offset
+# The lines load the clock mux, which delays the registers too, so their mean
+# is measured again first.
+srp_clock::update
+set core_mean [lindex [srp_clock::mean_arrival $core_pins clk_core] 0]
+puts [format "srp: clk_core registers with the SRAM lines on the mux, mean %.3f ns" $core_mean]
 set sram_target [expr {$core_mean + $sram_offset}]
 foreach entry $heads {
   lassign $entry head members
