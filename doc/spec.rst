@@ -448,9 +448,13 @@ clock net over the library's fanout limit of 8, or over 0.18 ns of estimated
 slew at the slow corner, is then shared among copies of its buffer, each
 placed at the centre of its loads. Each facing pair of macros gets a buffered
 line of its own from the ``clk_core`` mux, ahead of the register tree's root
-buffer, with a ``sg13g2_buf_16`` every 450 um, and small buffers ahead of the
-line bring its pins to the planned arrival. Taken from the root buffer's
-output, the lines arrived 1.10 ns before the register mean (run 11). The ``clk_ring`` root gets small buffers in the
+buffer, with a ``sg13g2_buf_8`` at the mux and a ``sg13g2_buf_16`` every
+450 um after it, and small buffers ahead of the line bring its pins to the
+planned arrival. Taken from the root buffer's output, the lines arrived
+1.10 ns before the register mean (run 11). With five ``sg13g2_buf_16`` inputs
+on the mux they arrived 1.215 ns early, but the mux's load delayed every
+register by about 0.3 ns, to an insertion delay of 3.08 ns (run 12), hence
+the smaller first buffers. The ``clk_ring`` root gets small buffers in the
 same way until its registers, under ``clk_scan``, arrive at the ``clk_core``
 register mean. The offsets are measured on the placed tree at the slow corner,
 so the routed figures of the schedule can differ from the plan by the wire

@@ -98,7 +98,9 @@ foreach entry $::srp_sram_clock_pins {
 # with a buffer every 450 um; the first buffer stays at the root, and the
 # trim cells go in ahead of it.
 # The lines start at the clock mux, ahead of the register tree's root buffer,
-# which would add its 0.18 ns to the SRAMs' branch alone (run 11).
+# which would add its 0.18 ns to the SRAMs' branch alone (run 11). Their first
+# buffers are half size, since five sg13g2_buf_16 inputs on the mux delayed
+# every register by 0.3 ns and took the insertion delay to 3.08 ns (run 12).
 set root_iterm [[$block findInst u_clock_mux_core.u_cell] findITerm X]
 set root_net [$root_iterm getNet]
 lassign [$root_iterm getAvgXY] -> root_x root_y
@@ -131,7 +133,8 @@ foreach group $groups {
       set x [expr {$root_x + ($leaf_x > $root_x ? 1 : -1) * ($along - $rise)}]
       set y $leaf_y
     }
-    set buffer [srp_clock::add_buffer sg13g2_buf_16 sram_clock [expr {$x / $dbu}] [expr {$y / $dbu}] $net]
+    set master [expr {$stage == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+    set buffer [srp_clock::add_buffer $master sram_clock [expr {$x / $dbu}] [expr {$y / $dbu}] $net]
     set net [[$buffer findITerm X] getNet]
     if {$head eq ""} {
       set head $buffer
