@@ -4,9 +4,14 @@ SRP integration notes
 The SRP reaches the chip as one flat hard block, ``srp``, with its ten
 two-port SRAMs inside. The chip sees it through the views below. ``make views``
 writes them from the routed results of a flow variant into
-``build/views/<variant>/`` (``VIEWS_DIR`` moves them), and the folder's
+``build/views/<variant>/`` (``VIEWS_DIR`` moves them), with its logs beside
+them in ``build/views/<variant>-work/``. The folder's
 ``manifest.sha256`` lists every view with its checksum, so
 ``sha256sum -c manifest.sha256`` confirms a copy.
+
+Every figure in these notes names the run that made it. The figures marked
+run 12 come from the routed database of run 12 (variant ``s3a1``) and from
+sign-off's extraction and timing of that database.
 
 Views
 =====
@@ -21,7 +26,7 @@ Views
    ``srp.v``                     gate-level netlist without supplies or physical-only cells
    ``srp_pg.v``                  gate-level netlist with ``VDD`` and ``VSS``, fill and antenna cells
    ``srp_<corner>.lib``          timing model of one corner
-   ``srp_<corner>.spef``         parasitics of the final layout, one file a corner
+   ``srp_<corner>.spef``         parasitics of the final layout at one corner
    ``srp_func.sdc``              functional constraints, as the flow and sign-off read them
    ``srp_shift.sdc``             scan shift constraints
    ============================= ==================================================================
@@ -37,19 +42,195 @@ Views
    ===================== ============================ ============================
 
 The kit characterizes the SRAM's fast view at -55 C only, so the fast model
-mixes the two temperatures.
+mixes the two temperatures. The standard-cell views are those of the flow's
+platform, which the block was closed and signed off with. The kit's own copy
+is a later revision whose tables differ (on run 12 it moved the setup slack of
+``out_ready`` at the slow corner from +0.074 to -0.061 ns), so a chip that
+times with the kit's copy will not reproduce the block's sign-off.
 
-Abstract
-========
+Outline, pins and layers
+========================
 
-The abstract has the die's outline. Every signal pin is drawn exactly as
-placed on the die edge, on Metal2 along the north and south edges and on
-Metal3 along the east and west edges. ``VDD`` and ``VSS`` are the TopMetal1
-straps of the block's grid. Metal1 to TopMetal1 are obstructed over the whole
-outline, so the chip routes across the block only on TopMetal2, where its grid
-lands on the TopMetal1 straps. ``make views`` reads the abstract back and fails
-if a pin differs from the layout, misses the edge, or a layer up to TopMetal1
-is left open.
+The outline is 1766.40 x 2294.46 um. The abstract has the die's outline, and
+every signal pin is drawn exactly as placed on the die edge. The pin edges
+follow the data flow: samples come from the west, clusters from the north,
+the output stream leaves to the east, and the ring, clocks, resets and test
+pins sit at the south.
+
+.. table:: Signal pins by edge, run 12 (pin centres, block coordinates)
+
+   ====== ====== ========= ====================================================== ========================
+   Edge   Pins   Layer     Ports                                                  Span
+   ====== ====== ========= ====================================================== ========================
+   West   233    Metal3    ``smp_valid``, ``smp_first``, ``smp_time[6:0]``,       y = 764.8 to 1457.0 um
+                           ``smp_data[223:0]``
+   North  28     Metal2    ``clu_valid``, ``clu_data[25:0]``, ``clu_ready``       x = 735.8 to 761.8 um
+   East   66     Metal3    ``out_valid``, ``out_data[63:0]``, ``out_ready``       y = 231.4 to 330.5 um
+   South  41     Metal2    clocks, resets, ``test_mode``, ``scan_en``,            x = 735.8 to 1060.3 um
+                           ``scan_in[7:0]``, ``scan_out[7:0]``, ring ports
+   ====== ====== ========= ====================================================== ========================
+
+.. table:: Layers, run 12
+
+   ============== =============================================== ===================================
+   Layer          In the block                                    In the abstract
+   ============== =============================================== ===================================
+   Metal1         cell rails and signals                          obstructed
+   Metal2         signals, north and south pins                   obstructed, pins
+   Metal3         signals, east and west pins                     obstructed, pins
+   Metal4         signals, SRAM supply pins                       obstructed
+   Metal5         signals, grid straps over the SRAMs             obstructed
+   TopMetal1      vertical grid straps, the block's supply pins   obstructed, ``VDD`` and ``VSS``
+   TopMetal2      nothing                                         free for the chip grid
+   ============== =============================================== ===================================
+
+Signals use Metal1 to Metal5. The router's layers are Metal2 to Metal5, and it
+reaches the cell pins on Metal1. The run 12 GDS has no shape on TopMetal2
+(``make top-metal2``). Metal1 to TopMetal1 are obstructed over the
+whole outline, so the chip routes across the block only on TopMetal2, where
+its grid lands on the TopMetal1 straps. ``make views`` reads the abstract back
+and fails if a pin differs from the layout, misses the edge, or a layer up to
+TopMetal1 is left open.
+
+Clocks
+======
+
+The three clock pins are on the south edge, on Metal2, at x = 762.7 um
+(``clk_core``), 749.3 um (``clk_ring``) and 735.8 um (``clk_scan``). Each
+drives a test clock mux and the tree behind it, so the chip sees the
+insertion delay below. The port budgets count from the mean register arrival,
+so the chip balances its own tree to the mean. The earliest and latest
+registers bound the block's own skew.
+
+.. table:: Register clock arrival from the clock pin, run 12 (ns, midway between early and late, with 5% derates)
+
+   ============ ======= =========== =========== ======= ========== =======
+   Clock        Mode    Registers   Corner      Mean    Earliest   Latest
+   ============ ======= =========== =========== ======= ========== =======
+   ``clk_core`` func    7,037       slow        2.601   2.339      2.899
+                                    typical     1.699   1.528      1.949
+                                    fast        1.179   1.069      1.399
+   ``clk_ring`` func    166         slow        2.687   2.596      2.770
+                                    typical     1.672   1.612      1.727
+                                    fast        1.112   1.068      1.146
+   ``clk_scan`` shift   7,203       slow        2.743   2.474      3.101
+                                    typical     1.777   1.604      2.025
+                                    fast        1.229   1.117      1.447
+   ============ ======= =========== =========== ======= ========== =======
+
+The means are sign-off's ``clock_arrival_*`` figures, and the earliest and
+latest come from the register arrivals of the same sign-off run. The flat
+sessions of ``make views`` read the same ``clk_core`` and ``clk_ring``
+figures, to the picosecond.
+
+The twenty SRAM clock pins are clocked early on purpose (the specification,
+section Clock tree and skew schedule, plans 1.3 ns before the ``clk_core``
+register mean at the slow corner). They are inside the block and need nothing
+from the chip. At the slow corner run 12 has them 1.216 ns early, within the
+schedule's 0.15 ns of the plan.
+
+.. table:: SRAM clock pins against the ``clk_core`` register mean, run 12 (ns, estimates)
+
+   ========== ====== ========== ======= ==========
+   Corner     Mean   Earliest   Latest  Offset
+   ========== ====== ========== ======= ==========
+   slow       1.385  1.302      1.666   -1.216
+   typical    0.921  0.866      1.108   -0.778
+   fast       0.647  0.608      0.780   -0.532
+   ========== ====== ========== ======= ==========
+
+These figures rest on the SRAM's Liberty view, and at the fast corner on its
+-55 C view, so they are estimates. The FIFO pair is the latest group at every
+corner.
+
+Port budgets
+============
+
+Every input is driven by an ``sg13g2_buf_4`` and every output loads 20 fF in
+both modes. Each budget counts from the mean register arrival of its clock in
+the table above, and every minimum delay is 0 ns. The block was closed to these
+figures in run 12.
+
+.. table:: Functional mode (``test_mode`` and ``scan_en`` at 0, ``clk_scan`` held low)
+
+   ================================================ ============ ========= ===========================
+   Ports                                            Clock        Period    Budget
+   ================================================ ============ ========= ===========================
+   ``smp_valid``, ``smp_first``, ``smp_time``,      ``clk_core`` 8.51 ns   input 3.8 ns
+   ``smp_data``
+   ``clu_valid``, ``clu_data``                      ``clk_core`` 8.51 ns   input 5.5 ns
+   ``clu_ready``                                    ``clk_core`` 8.51 ns   output 5.5 ns
+   ``out_valid``, ``out_data``                      ``clk_core`` 8.51 ns   output 3.4 ns
+   ``out_ready``                                    ``clk_core`` 8.51 ns   input 4.3 ns
+   ``scan_in[6:0]``, ``scan_out[6:0]``              ``clk_core`` 8.51 ns   3.404 ns each way, quiet
+   ``ring_in_valid``, ``ring_in_data``,             ``clk_ring`` 100 ns    40 ns each way
+   ``ring_out_valid``, ``ring_out_data``
+   ``scan_in[7]``, ``scan_out[7]``                  ``clk_ring`` 100 ns    40 ns each way, quiet
+   ``rst_core_n``, ``rst_ring_n``                   own clock    8.51 ns   wire only, see below
+   ================================================ ============ ========= ===========================
+
+.. table:: Scan shift mode (``test_mode`` and ``scan_en`` at 1, ``clk_core`` and ``clk_ring`` held low)
+
+   ================================================ ============ ========= ===========================
+   Ports                                            Clock        Period    Budget
+   ================================================ ============ ========= ===========================
+   ``scan_in``, ``scan_out``                        ``clk_scan`` 40 ns     16 ns each way
+   ``rst_core_n``, ``rst_ring_n``                   ``clk_scan`` 40 ns     input 16 ns
+   every functional input and output                ``clk_scan`` 40 ns     16 ns each way
+   ================================================ ============ ========= ===========================
+
+The resets are asserted asynchronously and released through synchronizers, so
+in functional mode only their wire inside the block is bounded, by
+``set_max_delay -ignore_clock_latency 8.51`` from the pin, with no hold
+check. The timing models cannot carry that bound. Their setup arcs for the
+two resets come from ordinary paths and are not what the block was closed to,
+so the chip must time its reset wires to the block pins by its own rule.
+
+Resets
+======
+
+The specification (section Resets) fixes the behaviour, and these are the
+rules for the chip:
+
+- ``rst_core_n`` and ``rst_ring_n`` are active low and independent. Either may
+  be asserted alone, or both together, and the specification sets no order
+  between them.
+- Each must be held low for at least 4 ``clk_ring`` cycles (400 ns), alone or
+  together. The length covers the clear that each reset sends through two
+  flops of the other domain, so both clocks must run while a reset is low.
+- The core leaves reset on the second rising ``clk_core`` edge after
+  ``rst_core_n`` rises, and the ring on the second rising ``clk_ring`` edge
+  after ``rst_ring_n`` rises. ``clu_ready`` rises within 4 ``clk_core`` cycles
+  of the core's release.
+- ``clu_ready`` and ``out_valid`` stay low while the core is in reset, and
+  ``ring_out_valid`` while the ring is.
+- With ``test_mode`` at 1 both resets bypass their synchronizers, and the
+  tester drives them like scan data against ``clk_scan``.
+
+Scan
+====
+
+Scan has eight chains, stitched after global placement. The chains do not
+invert, so ``scan_out[n]`` repeats ``scan_in[n]`` after as many ``clk_scan``
+cycles as the chain has flops. The counts below were traced through the
+run 12 netlist (``6_final.v``) and agree with the stitching log of that run.
+
+.. table:: Scan chains, run 12
+
+   ======= ============ ======= ================================
+   Chain   Clock        Flops   Pins
+   ======= ============ ======= ================================
+   0 to 5  ``clk_core`` 1,006   ``scan_in[n]``, ``scan_out[n]``
+   6       ``clk_core`` 1,001   ``scan_in[6]``, ``scan_out[6]``
+   7       ``clk_ring`` 166     ``scan_in[7]``, ``scan_out[7]``
+   ======= ============ ======= ================================
+
+The 7,203 flops are every register of the block. To shift, the tester sets
+``test_mode`` and ``scan_en`` to 1, holds ``clk_core`` and ``clk_ring`` low
+and clocks ``clk_scan`` at 40 ns (25 MHz). Both clock muxes then pass
+``clk_scan`` to both trees. The longest chain needs 1,006 shifts, 40.2 us at
+25 MHz. Sign-off times shift alone. A capture cycle, with ``test_mode`` at 1
+and ``scan_en`` at 0, has no constraints of its own.
 
 Power
 =====
@@ -58,6 +239,7 @@ The block's supply pins are its TopMetal1 straps, 3.6 um wide and running the
 height of the core (y = 11 to 2284 um). Each net has one strap every 60 um,
 VDD at x = 34.68 + 60k um and VSS at x = 25.08 + 60k um (k = 0 to 28). Three
 short VDD pieces at x = 15.14 um lie in the strip west of the west macros.
+The run 12 abstract has exactly these shapes, 32 for VDD and 29 for VSS.
 
 The chip grid feeds the block from horizontal TopMetal2 straps that cross these
 pins, with a TopVia2 array at every crossing of a strap and a pin of the same
@@ -115,7 +297,33 @@ therefore lies in the rails and vias below TopMetal1, and the strap pitch
 matters little to the block. We claim 0.1% of the specification's 3% per rail
 for the block, which covers the measured 0.06% with margin, and leave 2.9%
 (34.8 mV) to the chip grid, the pads and the package. The drop that the chip's
-own straps add across the block counts in the chip's share.
+own straps add across the block counts in the chip's share. The drop has not
+been measured again on run 12.
+
+SRAM pins tied inside the block
+===============================
+
+Each ``RM_IHPSG13_2P_512x32_c2_bm_bist`` is used with port A for writes and
+port B for reads, through the wrapper ``srp_sram_2p512x32``. The pins below
+are tied in the wrapper, 256 per macro and 2,560 in all, and none of them
+reaches a block pin.
+
+.. table:: Tied SRAM pins
+
+   ================================== ========= ===================================================
+   Pins                               Tied to   Reason
+   ================================== ========= ===================================================
+   ``A_DLY``, ``B_DLY``               1         the datasheet asks for it. The Liberty view ignores
+                                                these pins, and sign-off does not judge them
+   ``A_REN``                          0         port A never reads
+   ``A_BM[31:0]``                     1         every write writes the whole word
+   ``B_WEN``, ``B_DIN[31:0]``         0         port B never writes
+   ``B_BM[31:0]``                     0         port B never writes
+   ``A_BIST_*``, ``B_BIST_*``         0         the macros' built-in test inputs are not used
+   ================================== ========= ===================================================
+
+``A_DOUT`` is left open. The macros' BIST cannot be reached from the chip,
+and the scan chains do not reach into the macros.
 
 Timing models
 =============
@@ -123,46 +331,74 @@ Timing models
 Each model is written by ``write_timing_model`` in an OpenROAD session of its
 own, with only that corner's Liberty loaded. With two corners in one session
 the fast model came out with the slow corner's clock-to-output (4.142 ns for
-``out_valid`` instead of 1.951 ns), which would hide hold misses at the chip.
-The session reads the corner's SPEF, sets ``::clock_tree_built`` before it
-reads the functional constraints, and propagates the clocks, so the port
-budgets count from the registers' mean clock arrival, as in sign-off.
+``out_valid`` instead of 1.951 ns in run 11), which would hide hold misses at
+the chip. The session reads the corner's SPEF, sets ``::clock_tree_built``
+before it reads the functional constraints, and propagates the clocks, so the
+port budgets count from the registers' mean clock arrival, as in sign-off.
 
 ``srp_func.sdc`` gives every input, the three clock ports included, an
-``sg13g2_buf_4`` as its driving cell. ``write_timing_model`` would add that
-buffer's delay to every arc, so the models are written from a copy of the
-constraints without ``set_driving_cell``. The ``srp_func.sdc`` in the views is
-the unchanged file.
+``sg13g2_buf_4`` as its driving cell, and every output 20 fF.
+``write_timing_model`` would add the buffer's delay to every arc, and it keeps
+the 20 fF in every clock-to-output table, so the chip's own load came on top
+of it (run 12: 0.10 ns too much on ``out_data[0]`` at the slow corner). The
+models are therefore written from a copy of the constraints without
+``set_driving_cell`` and ``set_load``. In their place every input gets the
+slew that the buffer makes there, read in the flat session of the same corner
+(``set_input_transition``). The slew matters because the chip's driver adds
+only its own delay to a model arc. The buffer on the clock ports, for example,
+moves the register mean by 0.053 ns at the slow corner. The ``srp_func.sdc``
+in the views is the unchanged file.
 
 A few properties of the models matter at the chip:
 
-- They carry no on-chip variation. The slow model written with and without the
-  5% derates is the same file, so the chip's derates apply to the ``srp``
-  instance as to any other cell.
+- They carry no on-chip variation. The chip's derates apply to the ``srp``
+  instance as to any other cell, but only to its delay arcs. The setup and
+  hold constraints are single values, so the block's own 5% on its clock tree
+  and input paths is not in them (see the table below). Hold at the SRP's
+  inputs should be closed with that margin, or checked flat with ``srp.v``
+  and the SPEF.
+- Each setup and hold constraint is one value, taken at the slew that the
+  buffer makes at that input. A slower driver at the chip makes the real
+  setup constraint larger and the real hold constraint smaller than the
+  model's.
 - Each clock-to-output arc is one table, used for early and late paths, and it
-  follows the latest path. At the fast corner the block's earliest
-  ``out_valid`` arrives at 1.731 ns with the early derate, while the model
-  gives 1.951 ns before derating. Hold at the SRP's outputs is therefore
-  optimistic through the model by about 0.1 ns. Check those paths flat, with
-  ``srp.v`` and the SPEF.
+  follows the latest path.
 - An output pin's capacitance is the wire capacitance of its port net
-  (0.090 pF on ``out_valid``, up to 0.265 pF on ``scan_out[6]``). OpenSTA adds
-  it to the chip's load, and the arcs were written for that sum.
+  (run 12, slow corner: 0.118 pF on ``out_valid``), and the tables are indexed
+  by that plus the chip's load.
 - Time the chip with propagated clocks. With an ideal clock OpenSTA takes the
-  model's clock tree path (2.72 to 3.27 ns on ``clk_core`` at the slow corner)
-  out of every arc.
+  model's clock tree path out of every arc.
 - ``VDD`` and ``VSS`` are plain inputs in the models, without timing.
 - Only functional mode has a model. Scan shift is timed flat, with ``srp.v``,
   the SPEF and ``srp_shift.sdc``.
 
+.. table:: What the block's 5% derates add to its flat port timing, run 12 (largest change, ns)
+
+   ===================== ========= ========= ============ ============
+   Corner                Setup     Hold      Late         Early
+   ===================== ========= ========= ============ ============
+   ``slow_1p08V_125C``   +0.327    +0.233    +0.260       -0.260
+   ``typ_1p20V_25C``     +0.200    +0.150    +0.165       -0.165
+   ``fast_1p32V_m40C``   +0.129    +0.103    +0.110       -0.110
+   ===================== ========= ========= ============ ============
+
+The largest setup change is on ``ring_in_valid``, the largest hold change on
+``smp_data[24]`` and the largest clock-to-output change on ``scan_out[1]``.
+The clock-to-output changes are what the chip's own 5% on the instance gives
+back. The setup and hold changes are not.
+
 Parasitics
 ==========
 
-The kit's extraction rules hold one process corner, so the three SPEF files
-are the same extraction, the flow's final SPEF. Where a variant has none,
-``make views`` extracts one with OpenRCX from the same rules. Sign-off
-extracts its own, with maximum RC at the slow corner and minimum RC at the
-fast one, so its wire delays differ a little from the models'.
+With ``VIEWS_PARASITICS`` naming sign-off's parasitics folder, each corner's
+SPEF is sign-off's own extraction of that corner (maximum RC at the slow
+corner, minimum RC at the fast one), and the models are written from it. The
+folder must belong to the same database, so ``make views`` looks for the
+database's checksum in sign-off's ``report.json``. Without it, all three files
+are the flow's final SPEF, and where a variant has none, ``make views``
+extracts one with OpenRCX. The kit's extraction rules hold one process corner,
+and sign-off scales their capacitance by 1.12 and 0.88 for its slow and fast
+corners. The run 12 views were written from sign-off's extraction.
 
 Checks
 ======
@@ -175,20 +411,47 @@ Checks
 - a model does not read back in a fresh OpenSTA session, or its ports differ
   from ``srp.v``;
 - a clock-to-output arc is not shorter than at the next slower corner, in the
-  order slow, typical, fast, with the functional constraints' 0.020 pF load.
+  order slow, typical, fast, with the functional constraints' 0.020 pF load;
+- a model's port timing differs from the block's by more than 0.050 ns at its
+  corner.
 
-``make views-cases`` runs the last check on the slow model posing as a faster
-one, and passes only when the check fails.
+The last check compares, at every input, the setup and hold constraint
+against each clock, and at every output the early and late clock-to-output,
+for rising and falling data. The block's figures come from the routed database
+in a flat OpenROAD session with the corner's Liberty and SPEF, the functional
+constraints and propagated clocks. The model is placed alone in an OpenSTA
+session with the same driving cell and load. Both sides count the driving
+cell on the clock pin, and both leave out on-chip variation, since the model
+carries none. A figure whose path passes through an SRAM would rest on the
+SRAM's model and be marked as an estimate, but no port path does.
+The tolerance is the specification's hold uncertainty, 0.05 ns. A model error
+beyond it could turn a hold check that the chip sees as met into a real miss.
+``rst_core_n`` and ``rst_ring_n`` are not compared, because the block bounds
+them by ``set_max_delay`` alone (see Port budgets).
 
-.. table:: Clock-to-output at 0.020 pF, base variant
+.. table:: Model against the flat block, run 12 (model minus block, ns)
 
-   ===================== ================= ========================= ==========================
-   Corner                Model, clk_core   Model, clk_ring to        Block, clk_core to
-                         to out_valid      ring_out_data[0]          out_valid, early to late
-   ===================== ================= ========================= ==========================
-   ``slow_1p08V_125C``   4.194 ns          2.174 ns                  3.737 to 4.312 ns
-   ``typ_1p20V_25C``     2.761 ns          1.393 ns                  2.443 to 2.841 ns
-   ``fast_1p32V_m40C``   1.951 ns          0.945 ns                  1.731 to 2.011 ns
-   ===================== ================= ========================= ==========================
+   ===================== ======== ========= ========= ========= ========= ==========
+   Corner                Figures  Setup     Hold      Late      Early     Result
+   ===================== ======== ========= ========= ========= ========= ==========
+   ``slow_1p08V_125C``   1,444    +0.068    -0.069    -0.006    +0.017    fails (8)
+   ``typ_1p20V_25C``     1,444    +0.048    -0.048    -0.004    +0.008    passes
+   ``fast_1p32V_m40C``   1,444    +0.032    -0.032    -0.007    -0.006    passes
+   ===================== ======== ========= ========= ========= ========= ==========
 
-The model figures are rising arcs. The block's arrivals carry the 5% derates.
+Each column gives the largest difference of its kind. Nearly every figure
+agrees within a few picoseconds. The largest differences are on inputs with
+long port nets, where the slew at the pin is a ramp in the model and the
+buffer's own waveform in the block: ``scan_in[4]`` (0.27 pF of wire),
+``smp_data[131]`` and ``smp_data[212]``. There the model's setup constraint is
+larger and its hold constraint smaller than the block's. At the slow corner
+eight figures on these three inputs are over the tolerance, by up to
+0.019 ns, so ``make views`` fails on run 12 and writes no manifest. Until
+that is settled, the chip should take the hold constraints of ``scan_in[4]``,
+``smp_data[131]`` and ``smp_data[212]`` at the slow corner 0.07 ns larger than
+the model gives.
+
+``make views-cases`` runs the checks on bad inputs and passes only when each
+fails: the slow model posing as the fast one, and the fast model with the
+setup and hold constraints of ``clu_valid`` 0.1 ns larger
+(``tests/cases/views_setup_late.awk``).
