@@ -507,8 +507,14 @@ foreach net [slow_clock_nets] {
 
 # Repair
 repair_design -slew_margin 20 -cap_margin 10 {*}$footprint -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$footprint -verbose
-repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$footprint -verbose
+# No setup repair: the flow stages close setup (run 12), and setup repair
+# here stopped in the global router's callback on a net whose pins had no
+# route segment (GRT-0703). Hold repair, which the macro inputs need at the
+# fast corner, is kept; if it stops the same way, the round goes on with
+# what it did, and the measurement judges the result.
+if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$footprint -verbose} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 report_figures "round $round estimated"
 
 # Legalization and routing of the changes
