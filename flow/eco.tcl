@@ -505,8 +505,58 @@ foreach net [slow_clock_nets] {
   puts "eco: $name split for slew into [srp_clock::split_net $net 2] nets"
 }
 
-# Repair
-repair_design -slew_margin 20 -cap_margin 10 {*}$footprint -verbose
+# Drivers over the slew or capacitance limit, one size up
+# repair_design is not run here: it counts antenna diodes as fanout, which
+# sign-off does not, and buffered such nets with sg13g2_buf_1, which cost
+# 0.6 ns of setup on a coverage path (run 12). The macro inputs and clock
+# nets are mended above, so what is left is sized.
+set report $::env(OBJECTS_DIR)/eco_${round}_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+set file [open $report]
+set drivers [dict create]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  if {[get_property $pin direction] eq "output"} {
+    set driver $pin
+  } else {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {$driver ne ""} {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+close $file
+set sized 0
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size] || [$inst isFixed]} {
+    puts "eco: $name ($master) is over a limit and is not sized"
+    continue
+  }
+  set bigger ""
+  foreach next {2 4 8 16} {
+    if {$next > $size && [[ord::get_db] findMaster ${family}_$next] ne "NULL"} {
+      set bigger ${family}_$next
+      break
+    }
+  }
+  if {$bigger eq ""} {
+    puts "eco: $name ($master) is over a limit and has no larger size"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $bigger]
+  incr sized
+}
+puts "eco: $sized drivers sized up for slew or capacitance"
+
+# Hold repair
 # No setup repair: the flow stages close setup (run 12), and setup repair
 # here stopped in the global router's callback on a net whose pins had no
 # route segment (GRT-0703). Hold repair, which the macro inputs need at the
