@@ -532,29 +532,45 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-set sized 0
-foreach name [dict keys $drivers] {
-  set inst [$block findInst $name]
+proc size_up {name reason} {
+  set inst [$::block findInst $name]
   set master [[$inst getMaster] getName]
   if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size] || [$inst isFixed]} {
-    puts "eco: $name ($master) is over a limit and is not sized"
-    continue
+    puts "eco: $name ($master) is $reason and is not sized"
+    return 0
   }
-  set bigger ""
   foreach next {2 4 8 16} {
     if {$next > $size && [[ord::get_db] findMaster ${family}_$next] ne "NULL"} {
-      set bigger ${family}_$next
-      break
+      $inst swapMaster [[ord::get_db] findMaster ${family}_$next]
+      return 1
     }
   }
-  if {$bigger eq ""} {
-    puts "eco: $name ($master) is over a limit and has no larger size"
-    continue
-  }
-  $inst swapMaster [[ord::get_db] findMaster $bigger]
-  incr sized
+  puts "eco: $name ($master) is $reason and has no larger size"
+  return 0
+}
+set sized 0
+foreach name [dict keys $drivers] {
+  incr sized [size_up $name "over a limit"]
 }
 puts "eco: $sized drivers sized up for slew or capacitance"
+
+# Drivers of slow edges on paths short of the setup margin, one size up
+# Setup repair is not run (see below), and the misses that routing leaves are
+# weak cells on long nets (run 12: an sg13g2_buf_1 with a 2.2 ns edge on
+# 351 fF on the path into max_age).
+set drivers [dict create]
+foreach end [sta::find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
+  foreach pin [[$end path] pins] {
+    if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.6} {
+      dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+set sized 0
+foreach name [dict keys $drivers] {
+  incr sized [size_up $name "slow on a setup path"]
+}
+puts "eco: $sized drivers sized up on setup paths"
 
 # Hold repair
 # No setup repair: the flow stages close setup (run 12), and setup repair
