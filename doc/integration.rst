@@ -9,9 +9,11 @@ them in ``build/views/<variant>-work/``. The folder's
 ``manifest.sha256`` lists every view with its checksum, so
 ``sha256sum -c manifest.sha256`` confirms a copy.
 
-Every figure in these notes names the run that made it. The figures marked
-run 12 come from the routed database of run 12 (variant ``s3a1``) and from
-sign-off's extraction and timing of that database.
+Every figure in these notes names the run that made it. Release 1.0 ships
+the database of run 13. The figures marked run 12 come from the routed
+database of run 12 (variant ``s3a1``) and sign-off's extraction and timing of
+it; run 13 has the same floorplan, pins, grid and scan chains, and its timing
+figures are given where they were measured.
 
 Views
 =====
@@ -102,32 +104,36 @@ insertion delay below. The port budgets count from the mean register arrival,
 so the chip balances its own tree to the mean. The earliest and latest
 registers bound the block's own skew.
 
-.. table:: Register clock arrival from the clock pin, run 12 (ns, midway between early and late, with 5% derates)
+.. table:: Register clock arrival from the clock pin, run 13 (ns, midway between early and late, with 5% derates)
 
    ============ ======= =========== =========== ======= ========== =======
    Clock        Mode    Registers   Corner      Mean    Earliest   Latest
    ============ ======= =========== =========== ======= ========== =======
-   ``clk_core`` func    7,037       slow        2.601   2.339      2.899
-                                    typical     1.699   1.528      1.949
-                                    fast        1.179   1.069      1.399
-   ``clk_ring`` func    166         slow        2.687   2.596      2.770
-                                    typical     1.672   1.612      1.727
-                                    fast        1.112   1.068      1.146
-   ``clk_scan`` shift   7,203       slow        2.743   2.474      3.101
-                                    typical     1.777   1.604      2.025
-                                    fast        1.229   1.117      1.447
+   ``clk_core`` func    7,037       slow        2.470   2.219      2.797
+                                    typical     1.615   \-         \-
+                                    fast        1.123   \-         \-
+   ``clk_ring`` func    166         slow        2.311   2.218      2.395
+                                    typical     1.444   \-         \-
+                                    fast        0.962   \-         \-
+   ``clk_scan`` shift   7,203       slow        2.618   2.366      2.945
+                                    typical     1.701   \-         \-
+                                    fast        1.180   \-         \-
    ============ ======= =========== =========== ======= ========== =======
 
-The means are sign-off's ``clock_arrival_*`` figures, and the earliest and
-latest come from the register arrivals of the same sign-off run. The flat
-sessions of ``make views`` read the same ``clk_core`` and ``clk_ring``
-figures, to the picosecond.
+The means are sign-off's ``clock_arrival_*`` figures of run 13, and the
+slow corner's earliest and latest come from the project's clock report on
+sign-off's extraction of the same database (its latest late arrival, the
+insertion delay, is 2.973 ns for ``clk_core``). The earliest and latest at
+the typical and fast corners were not measured on run 13; run 12's spread
+at those corners was 0.42 and 0.33 ns for ``clk_core``. Run 13's ECO moved the
+``clk_ring`` root 0.26 ns earlier, so in shift mode the ring registers now
+arrive 0.037 ns after the ``clk_core`` mean.
 
 The twenty SRAM clock pins are clocked early on purpose (the specification,
 section Clock tree and skew schedule, plans 1.3 ns before the ``clk_core``
 register mean at the slow corner). They are inside the block and need nothing
-from the chip. At the slow corner run 12 has them 1.216 ns early, within the
-schedule's 0.15 ns of the plan.
+from the chip. At the slow corner run 13 has them 1.172 ns early (run 12:
+1.216 ns), within the schedule's 0.15 ns of the plan.
 
 .. table:: SRAM clock pins against the ``clk_core`` register mean, run 12 (ns, estimates)
 
@@ -297,8 +303,9 @@ therefore lies in the rails and vias below TopMetal1, and the strap pitch
 matters little to the block. We claim 0.1% of the specification's 3% per rail
 for the block, which covers the measured 0.06% with margin, and leave 2.9%
 (34.8 mV) to the chip grid, the pads and the package. The drop that the chip's
-own straps add across the block counts in the chip's share. The drop has not
-been measured again on run 12.
+own straps add across the block counts in the chip's share. Sign-off of the
+run 13 database, which release 1.0 ships, read 0.70 mV (0.058%) with the same
+677 VDD and 638 VSS feed points; run 12 was not measured.
 
 SRAM pins tied inside the block
 ===============================
@@ -449,7 +456,11 @@ eight figures on these three inputs are over the tolerance, by up to
 0.019 ns, so ``make views`` fails on run 12 and writes no manifest. Until
 that is settled, the chip should take the hold constraints of ``scan_in[4]``,
 ``smp_data[131]`` and ``smp_data[212]`` at the slow corner 0.07 ns larger than
-the model gives.
+the model gives. On the run 13 database, which release 1.0 ships, the largest
+differences are 0.077 ns at the slow corner and 0.056 ns at the typical one,
+both on ``scan_in[4]``, and 0.037 ns at the fast corner, so the chip should
+take ``scan_in[4]``'s hold constraint 0.08 ns larger at the slow and typical
+corners.
 
 ``make views-cases`` runs the checks on bad inputs and passes only when each
 fails: the slow model posing as the fast one, and the fast model with the

@@ -8,45 +8,68 @@ banks and reads out only the crystals that trigger clusters ask for, as a
 two-macro output FIFO), built from SystemVerilog with OpenROAD-flow-scripts and
 the project's own Tcl hooks.
 
-![Routed layout: banks in two columns, FIFO pair at the south-east, logic in the spine](runs/srp_routed.png)
+![Routed layout: banks in two columns, FIFO pair at the south-east, logic in the spine and the band north of the macros](runs/srp_routed.png)
 
-**Status: not signed off.** A clean checkout was rebuilt to GDS with the
-project's clock tree, routing with no overflow and no router violation, and
-the whole sign-off run in both modes with its record, on the routed database
-(`make finish`, then `make signoff SIGNOFF_FROM=finish`, run 11). The ECO
-stage (`make eco`) is not in that result: on this database it met hold and
-most electrical limits but left setup worse after rerouting, and it stopped
-in its third round. What the run leaves open stands in `signoff/pending` with
-its figure. The sign-off verdict of run 11 is SIGNOFF OPEN: 26 groups pass
-(DRC and LVS among them) and slack, clocks and electrical are open. RTL freeze is declared at commit 8cfe1b7 (specification, section RTL freeze).
+**Status: not signed off.** Run 13 rebuilt the block from a clean checkout
+(`make signoff`: synthesis, every flow stage, the ECO and the whole sign-off
+run with its record). Its verdict is SIGNOFF OPEN: 28 groups pass and the clocks group is open on one item, the clock-pin slew at the typical corner (159.1 ps on 2 of 7,203 pins against 150 ps). Setup, hold, slew,
+capacitance, fanout, DRC (1,892 s), LVS, antennas, IR drop and every other
+group pass, and so do the project's own checks (X check, scan flush, clock
+report and skew schedule, hold buffers, utilization, TopMetal2, macro input
+hold).
+What stays open is listed below and in `signoff/pending`, each with its
+figure and cause. Release 1.0 goes out from this database, as the release notes (SRP release
+1.0, in doc/) describe.
+
+Open, with cause:
+
+- Clock-pin slew at the typical corner, 159.1 ps on the two registers of one
+  `u_coverage.g_slot[1].count` leaf. The tree builder hangs a few registers
+  hundreds of microns apart on one leaf; the splits after the tree (estimated
+  slew over 0.18 ns at the slow corner) and in the ECO (extracted slew over
+  0.2 ns at the slow corner) caught the others, and this leaf read just under
+  the ECO's threshold. Two attempts so far (runs 12 and 13).
+- The timing models of `make views` differ from the block's own timing by up
+  to 0.077 ns (slow) and 0.056 ns (typical) on the setup and hold constraints
+  of `scan_in[4]`, a long input port net, against the check's 0.050 ns; the
+  fast model passes (0.037 ns). The integration notes say how the chip should
+  allow for it.
+- One surviving mutant (the packer's flag of sample 0) has neither a killing
+  test nor a proof (doc/verification.rst).
+- `signoff run --release` on the same database reports FAIL: the clock slew
+  above, and the record comparison against the earlier record (run 11), which
+  this run's `--record` has since replaced.
 
 ## Targets
 
+Figures from run 13 (flow stages at commit e5efba4, ECO at 56d9e3b, sign-off
+at fb4b535; the commits after e5efba4 change the ECO script, the view
+writer, `signoff/pending` and documents, and no input of a flow stage)
+unless another run is named. The run record, "Clean rebuild, incremental ECO
+and the whole sign-off run", is in runs/.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 11, bench workload run |
-| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 11, bench workload run |
+| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 13, bench workload run |
+| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 13, bench workload run |
 | Placed instances (ties apart) | about 29,000 (ceiling 58,000) | 34,286 (6,588 ties) at `EVENTS_IN_FLIGHT` = 4, the floor | run 07 |
-| Starting utilization | 52% | 51.96% | run 11, own utilization report |
-| Hold buffers | under 8% of cell area | 0.73% (390 cells) | run 11, own hold report |
-| Static IR drop | 3% per rail | 0.058% VDD, 0.046% VSS, fed at every TopMetal1 pin shape (a lower bound) | run 11, sign-off |
-| Power on the workload | \- | 85.5 mW | run 11, sign-off |
-| Setup slack, slow corner, extracted | 0 | -0.293 ns on 3 of 15,171 endpoints | run 11, sign-off |
-| Hold slack, slow and fast corners | 0 | -0.075 ns (shift mode, ring snapshot and `ring_in_valid`); func met | run 11, sign-off |
-| clk_core insertion delay, late | 3.0 ns | 2.724 ns | run 11, own clock report on the routed SPEF |
-| Skew within a domain | 0.6 ns | 0.450 ns func, 0.541 ns shift | run 11, own clock report |
-| `sram_early` mean, plan -1.3 ns | within 0.15 ns | -1.101 ns (0.199 late) | run 11, own clock report |
-| Registers driving macro pins | within 0.1 ns of the mean | 91 of 414 outside (worst -0.161 ns) | run 11, own clock report |
-| RTL line and branch coverage | 90% | 100% lines (705), 99.3% branches (300 of 302) | run 11, sign-off coverage |
-| Slew, capacitance, fanout | kit limits | 66 slew, 6 capacitance, 9 fanout misses at the slow corner | run 11, sign-off |
-| Clock-pin slew, typical | 150 ps | 156 ps on 2 of 7,203 pins | run 11, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | run 11, sign-off |
-
-Run 11's flow stages come from commit b342233 and its sign-off from bb04c1e,
-which differ only in documents, `signoff/pending` and the `signoff` target.
-
-The RTL has not changed since 8cfe1b7. The clock figures of earlier runs and their causes are
-in runs/10_clock_tree.rst.
+| Starting utilization | 52% | 51.96% | run 13, own utilization report |
+| Die area | 4,053,000 um2 | 4,052,934 um2 (1766.40 x 2294.46 um) | run 13, sign-off |
+| Setup slack, slow corner, extracted | 0 | +0.308 ns (func); shift +18.46 ns | run 13, sign-off |
+| Hold slack, slow and fast corners | 0 | +0.131 ns (func and shift, fast corner); +0.287 ns at the slow corner | run 13, sign-off |
+| Macro input hold, both corners | 0.15 ns (schedule tolerance) | +0.152 ns fast (FIFO `A_DIN[2]`), +0.287 ns slow | run 13, own macro-hold check |
+| clk_core insertion delay, late | 3.0 ns | 2.973 ns | run 13, own clock report on sign-off's SPEF |
+| Skew within a domain | 0.6 ns | 0.578 ns func, 0.578 ns shift | run 13, own clock report |
+| `sram_early` mean, plan -1.3 ns | within 0.15 ns | -1.172 ns (0.128 late) | run 13, own clock report |
+| `clk_ring` under `clk_scan`, plan at the `clk_core` mean | within 0.15 ns | +0.037 ns | run 13, own clock report |
+| Hold buffers | under 8% of cell area | 4.77% (2,653 cells) | run 13, own hold report |
+| Static IR drop | 3% per rail | 0.058% (0.70 mV), fed at the chip grid's TopMetal2 crossings | run 13, sign-off |
+| Power on the workload | \- | 85.7 mW (typical corner) | run 13, sign-off |
+| Slew, capacitance, fanout | kit limits | no miss at any corner | run 13, sign-off |
+| Clock-pin slew, typical | 150 ps | 159.1 ps on 2 of 7,203 pins | run 13, sign-off (open) |
+| DRC, LVS | no violation | 0 DRC, LVS clean | run 13, sign-off |
+| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | run 13, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20; four survivors proved equivalent (`make formal`), one open | run 13, sign-off; formal/ |
 
 ## Layout of the repository
 
@@ -54,18 +77,19 @@ in runs/10_clock_tree.rst.
 |---|---|
 | `rtl/` | the RTL, one module per file (`design.json` lists them) |
 | `tb/`, `model/` | self-checking testbench and the reference model |
+| `formal/` | SBY proofs that the surviving mutants change nothing at the ports |
 | `constraints/` | SDC for modes `func` and `shift`, and the flow's own |
 | `flow/` | ORFS configuration and hooks: floorplan, pins, grid, scan, clock tree, routing, ECO, hand-off views |
-| `scripts/` | the project's own checks (floorplan, constraints, X, scan flush, clock, hold, utilization) and the view writer |
+| `scripts/` | the project's own checks (floorplan, constraints, X, scan flush, clock and skew schedule, hold, macro hold, utilization, TopMetal2) and the view writer |
 | `signoff/` | sign-off configuration; `srp.limits.toml` holds the specification's limits |
-| `doc/` | specification, interface, integration notes, design review, verification plan |
+| `doc/` | specification, interface, integration notes, design review, verification plan, release notes |
 | `runs/` | run table and a record of each run that decided something |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD and
-OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, SBY, Verilator,
 Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF
 PASS from `signoff run signoff/srp.toml` counts as signed off.
 
@@ -81,11 +105,14 @@ the flow through global placement with the floorplan and constraint checks
 illegal macro or an unconnected supply), the checks on their bad inputs, and
 `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make place_repair`,
-`make cts`, `make route`, `make finish`, `make eco`, `make own-checks`,
-`make views` (GDS, LEF, Liberty per corner, netlists, SPEF and SDC of the ECO's
-result in `build/views/base/`, or of the routed database with
-`VIEWS_RESULTS=build/flow/results/ihp-sg13g2/srp/base`), and `make signoff`, which rebuilds the block
-from a clean checkout through the ECO, runs `signoff run signoff/srp.toml
---record` and then the project's own checks. `build/` is made by the build;
-results go to `build/flow/`, the ECO's as the variant `base_eco`.
+`make signoff` rebuilds the block from a clean checkout through the ECO, runs
+`signoff run signoff/srp.toml --record` and then the project's own checks
+(`make own-checks`: X check, scan flush, clock report and skew schedule, hold
+buffers, utilization, TopMetal2, macro input hold) on sign-off's extraction.
+On this machine it took about 50 minutes for the flow stages, 38 for the ECO and 36 for the sign-off run and checks (run 13). Other targets: `make synth`,
+`make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
+`make eco`, `make views` (GDS, LEF, Liberty per corner, netlists, SPEF and
+SDC of the ECO's result in `build/views/base/`, each model checked against
+the block's own timing), `make formal` and `make own-checks-cases`. `build/`
+is made by the build; results go to `build/flow/`, the ECO's as the variant
+`base_eco`.
