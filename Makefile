@@ -131,6 +131,10 @@ check-cases: $(RESULTS)/3_3_place_gp.odb
 	! SYNTH_DB=$(RESULTS)/1_synth.odb PLACED_DB=$< SETTINGS="$(FLOW_SETTINGS) tests/cases/floorplan_top_layer.mk" \
 	  $(CHECK) scripts/check_floorplan.tcl
 	! PLACED_DB=$< SRP_MODE=func SRP_SDC=tests/cases/constraints_unmatched.sdc $(CHECK) scripts/check_placed.tcl
+	PLACED_DB=$< BAD_DB=$(RESULTS)/port_buffer_moved.odb $(CHECK) tests/cases/port_buffer_moved.tcl
+	! SYNTH_DB=$(RESULTS)/1_synth.odb PLACED_DB=$(RESULTS)/port_buffer_moved.odb SETTINGS="$(FLOW_SETTINGS)" \
+	  $(CHECK) scripts/check_floorplan.tcl > $(RESULTS)/port_buffer_moved.log
+	grep 'FAIL port cells: .* 1 buffers over' $(RESULTS)/port_buffer_moved.log
 
 # Constraints and taps in every mode, before routing
 early: $(RESULTS)/3_3_place_gp.odb

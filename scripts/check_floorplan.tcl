@@ -205,6 +205,52 @@ foreach port [$block getBTerms] {
 }
 verdict "pin sides" [expr {$misplaced == 0 && $unplaced == 0}] "$misplaced on a wrong side, $unplaced unplaced $example"
 
+# Port cells: every data port's buffer stands at its pin, and the port's net
+# is dont_touch, so that the chip sees one cell's pin at each input and each
+# output is driven from the edge. Clock ports feed the clock muxes and gates
+# and are left out. The distance is from the pin's centre to the cell's
+# nearest edge, in um: legalization moved buffers up to 45 um from where
+# global placement put them (run 14).
+set port_cell_limit 60.0
+set dbu [$block getDbUnitsPerMicron]
+set far 0
+set unbuffered 0
+set loose 0
+set farthest 0.0
+set example ""
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk_* [$port getName]]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    incr unbuffered
+    set example "[$port getName] has [llength $iterms] cells on its net"
+    continue
+  }
+  if {![$net isDoNotTouch]} {
+    incr loose
+  }
+  set pin [$port getBBox]
+  set cell [[[lindex $iterms 0] getInst] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+  set dx [expr {max([$cell xMin] - $x, $x - [$cell xMax], 0)}]
+  set dy [expr {max([$cell yMin] - $y, $y - [$cell yMax], 0)}]
+  set distance [expr {($dx + $dy) / $dbu}]
+  if {$distance > $farthest} {
+    set farthest $distance
+  }
+  if {$distance > $port_cell_limit} {
+    incr far
+    set example [format "%s's buffer %.1f um from its pin" [$port getName] $distance]
+  }
+}
+verdict "port cells" [expr {$far == 0 && $unbuffered == 0 && $loose == 0}] \
+  [format "%d ports without a single buffer, %d buffers over %.0f um from their pin (farthest %.1f um), %d port nets not dont_touch %s" \
+    $unbuffered $far $port_cell_limit $farthest $loose $example]
+
 # Grid and pin layers: supply wires on Metal1, Metal5 and TopMetal1 with their
 # vias, block supply pins on TopMetal1, signal pins at most Metal5, nothing on TopMetal2
 set wire_layers {}
