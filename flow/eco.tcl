@@ -92,13 +92,18 @@ proc signal_loads {net} {
   return $loads
 }
 
-# Clock nets whose register clock pins see more than 0.2 ns at the slow
-# corner, which is the specification's 150 ps at the typical one with some
-# margin (typical slews are about 0.7 of slow ones here)
+# Clock nets whose register clock pins see more than 0.15 ns at the slow
+# corner. The specification's limit is 150 ps at the typical corner, which
+# is not loaded here. Where a pin's edge is made by a long wire rather than
+# by its driver, the typical slew is 0.83 of the slow one (run 13: 159.1 ps
+# at typical, 192.7 ps at slow, on a register 270 um from the buffer of a
+# gated branch's tree level); 0.2 ns at slow left that pin unrepaired, and
+# 0.15 ns holds every pin to the typical limit at any ratio up to 1.
+set clock_slew_limit 0.15
 proc slow_clock_nets {} {
   set nets [dict create]
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > 0.2} {
+    if {[get_property $pin slew_max] > $::clock_slew_limit} {
       set net [[sta::sta_to_db_pin $pin] getNet]
       dict set nets [$net getName] $net
     }
