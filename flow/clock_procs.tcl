@@ -198,3 +198,101 @@ proc srp_clock::split_net {net count} {
   }
   return [llength $groups]
 }
+
+# Registers that the tree builder hung on a net of the tree's upper levels,
+# beside clock buffers that the net drives on to registers, arrive a stage
+# before the registers under those buffers, and a far one gets a slow edge
+# (run 13: 159.1 ps at typical on a coverage register 270 um from its
+# buffer). Returns their clock pins; clock gates and macros are left out.
+proc srp_clock::hung_registers {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set drives_tree 0
+    set registers {}
+    foreach iterm [loads $net] {
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $name]} {
+        set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $name] ? "Y" : "X"}]]
+        if {[$output getNet] ne "NULL" && [llength [loads [$output getNet]]] > 0} {
+          set drives_tree 1
+        }
+      } elseif {[$master isSequential] && ![regexp {^sg13g2_s?lgcp|^RM_IHPSG13} $name]} {
+        lappend registers $iterm
+      }
+    }
+    if {$drives_tree} {
+      lappend found {*}$registers
+    }
+  }
+  return $found
+}
+
+# Each such register gets a leaf buffer of its own, beside it, on the net
+# that it hung on
+proc srp_clock::buffer_hung_registers {master_name prefix} {
+  set count 0
+  foreach iterm [hung_registers] {
+    insert_before_load $iterm $master_name $prefix
+    incr count
+  }
+  return $count
+}
+
+# The tree builder puts a chain of delay buffers ahead of the root of the
+# ungated register tree, to meet the gated branches. On the placed tree it
+# came out late: the ungated registers were the latest, at 3.13 ns at the
+# slow corner against the specification's 3.0 ns, while the earliest
+# registers were gated ones (run 14). Delay buffers nearest the root are
+# taken out one at a time while the latest register arrives earlier and the
+# spread between earliest and latest does not grow; the first that fails
+# this is put back and the search stops.
+proc srp_clock::trim_register_root {root_name clock} {
+  set block [ord::get_db_block]
+  set root [$block findInst $root_name]
+  if {$root eq "NULL"} {
+    puts "srp: no $root_name, no delay buffers taken out"
+    return 0
+  }
+  set pins [register_pins $clock]
+  update
+  lassign [mean_arrival $pins $clock] mean earliest latest
+  set removed 0
+  while 1 {
+    set entry [[$root findITerm A] getNet]
+    set driver [$entry getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      break
+    }
+    set delay [$driver getInst]
+    set input [[$delay findITerm A] getNet]
+    set loads [loads $entry]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    update
+    lassign [mean_arrival $pins $clock] new_mean new_earliest new_latest
+    if {$new_latest < $latest - 0.005 && $new_latest - $new_earliest <= $latest - $earliest + 0.005} {
+      puts [format "srp: %s taken out, %s registers %.3f to %.3f ns, mean %.3f" [$delay getName] $clock $new_earliest $new_latest $new_mean]
+      odb::dbInst_destroy $delay
+      if {[llength [$entry getITerms]] == 0} {
+        odb::dbNet_destroy $entry
+      }
+      lassign [list $new_mean $new_earliest $new_latest] mean earliest latest
+      incr removed
+      continue
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $entry
+    }
+    update
+    puts [format "srp: %s kept: without it %s registers %.3f to %.3f ns" [$delay getName] $clock $new_earliest $new_latest]
+    break
+  }
+  return $removed
+}

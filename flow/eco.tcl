@@ -111,6 +111,25 @@ proc slow_clock_nets {} {
   return [dict values $nets]
 }
 
+# Spread of the clk_core registers' late arrivals at the slow corner. The
+# specification holds skew within a domain to 0.6 ns (measured by
+# clock_report.py midway between early and late), so a round is rejected
+# that widens it by more than 0.01 ns to over 0.55 ns.
+set skew_limit 0.55
+proc register_skew {} {
+  set times {}
+  foreach pin [srp_eco_clock::registers clk_core] {
+    set time [srp_eco_clock::arrival $pin clk_core]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    utl::error FLW 942 "clk_core reaches no register"
+  }
+  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}
+
 # Figures
 proc report_figures {label} {
   set fanout 0
@@ -132,8 +151,9 @@ proc report_figures {label} {
     fanout $fanout \
     macro_slew [dict size [macro_input_nets]] \
     schedule [srp_eco_clock::trim_schedule 0] \
-    clock_slew [llength [slow_clock_nets]]]
-  puts [format "eco %-16s setup %7.3f ns  tns %8.3f ns  hold slow %7.3f ns  fast %7.3f ns  violations: slew %3d  capacitance %2d  fanout %2d  macro nets %2d  clock groups off %d  slow clock nets %d  (%s)" \
+    clock_slew [llength [slow_clock_nets]] \
+    skew [register_skew]]
+  puts [format "eco %-16s setup %7.3f ns  tns %8.3f ns  hold slow %7.3f ns  fast %7.3f ns  violations: slew %3d  capacitance %2d  fanout %2d  macro nets %2d  clock groups off %d  slow clock nets %d  skew %.3f ns  (%s)" \
     $label {*}[dict values $::figures] [elapsed]]
 }
 proc figures_clean {figures} {
@@ -210,6 +230,10 @@ if {$step eq "measure"} {
       if {[dict exists $before $class] && [dict get $::figures $class] > [dict get $before $class]} {
         lappend worse $class
       }
+    }
+    set skew [dict get $::figures skew]
+    if {[dict exists $before skew] && $skew > [dict get $before skew] + 0.01 && $skew > $::skew_limit} {
+      lappend worse skew
     }
     if {[llength $worse] > 0} {
       set verdict reject
@@ -504,10 +528,26 @@ foreach net [$block getNets] {
   puts "eco: [$net getName] split into two nets of [expr {[llength $loads] - [llength $loads] / 2}] and [expr {[llength $loads] / 2}] loads"
 }
 
-# Clock nets over the slew target, each shared between two copies of its buffer
+# Clock nets over the slew target
+# A register hung on a net of the tree's upper levels gets a leaf buffer of
+# its own. Sharing such a net between two copies of its buffer moved whole
+# subtrees: on run 13's database it made the latest registers 0.13 ns later
+# and the skew 0.709 ns (run 14). A net that drives only registers is shared
+# between two copies of its buffer.
+set hung [dict create]
+foreach iterm [srp_clock::hung_registers] {
+  dict lappend hung [[$iterm getNet] getName] $iterm
+}
 foreach net [slow_clock_nets] {
   set name [$net getName]
-  puts "eco: $name split for slew into [srp_clock::split_net $net 2] nets"
+  if {[dict exists $hung $name]} {
+    foreach iterm [dict get $hung $name] {
+      srp_clock::insert_before_load $iterm sg13g2_buf_4 eco_${round}_hung_register
+    }
+    puts "eco: $name gives its [llength [dict get $hung $name]] hung registers a leaf buffer each"
+  } else {
+    puts "eco: $name split for slew into [srp_clock::split_net $net 2] nets"
+  }
 }
 
 # Drivers over the slew or capacitance limit, one size up
