@@ -41,9 +41,16 @@ foreach net $wide {
   puts "srp: [$net getName] with $count loads split into $groups nets"
 }
 
+# Registers on the tree's upper levels
+puts "srp: [srp_clock::buffer_hung_registers sg13g2_buf_4 hung_register] registers hung beside clock buffers given a leaf buffer each"
+
 # Clock nets over the slew target
-# Sign-off holds clock pins to 150 ps at the typical corner, which is about
-# 200 ps at the slow one. A net whose loads see more is split in two.
+# Sign-off holds register clock pins to 150 ps at the typical corner, which
+# is about 200 ps at the slow one. A net whose register pins see more is
+# split in two. Buffer inputs are not judged: splitting level-5 nets for the
+# slew at their leaf buffers hung far copies on the level-3 nets, whose
+# subtrees then arrived 0.1 ns later, 3.11 ns at the slow corner against
+# the specification's 3.0 ns (run 14).
 set_propagated_clock [all_clocks]
 srp_clock::update
 set slow_nets {}
@@ -53,8 +60,26 @@ foreach net [$block getNets] {
   }
   set worst 0.0
   foreach iterm [srp_clock::loads $net] {
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  # A copy of the driver takes its input from the net before it. Where a
+  # clock gate drives that net, the copy's long wire loads the gate's weak
+  # output and makes its whole branch late: the u_out_fifo.g_buffer[0]
+  # registers came 0.2 ns after the latest others, 3.24 ns at the slow
+  # corner against the specification's 3.0 ns (run 14). Such a net is left
+  # to the ECO, which judges register clock pins on extracted wires.
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set upstream [[$driver findITerm A] getNet]
+  if {$upstream eq "NULL" || [$upstream getFirstOutput] eq "NULL"
+      || ![string match sg13g2_buf_* [[[[$upstream getFirstOutput] getInst] getMaster] getName]]} {
+    continue
   }
   if {$worst > 0.18} {
     lappend slow_nets [list $net $worst]
@@ -65,6 +90,9 @@ foreach entry $slow_nets {
   set groups [srp_clock::split_net $net 2]
   puts [format "srp: %s with a slew of %.3f ns split into %d nets" [$net getName] $worst $groups]
 }
+
+# Delay ahead of the ungated register tree
+puts "srp: [srp_clock::trim_register_root clkbuf_regs_0_clk_core clk_core] delay buffers taken out ahead of the ungated register tree"
 
 # Arrivals on the built tree
 srp_clock::update
