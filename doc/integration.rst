@@ -86,6 +86,14 @@ pins sit at the south.
    TopMetal2      nothing                                         free for the chip grid
    ============== =============================================== ===================================
 
+Each data pin has one buffer of the block right behind it, an
+``sg13g2_buf_*`` within 60 um of the pin (``check_floorplan.tcl``, port
+cells), and nothing else on the port net, which the flow keeps dont_touch.
+An input therefore shows the chip one cell's input and a short wire,
+and an output is driven from the edge. The three clock pins are the
+exception: each drives an ``sg13g2_buf_16`` placed 10 um inside its pin
+and set after the clock tree is built.
+
 Signals use Metal1 to Metal5. The router's layers are Metal2 to Metal5, and it
 reaches the cell pins on Metal1. The run 12 GDS has no shape on TopMetal2
 (``make top-metal2``). Metal1 to TopMetal1 are obstructed over the

@@ -414,6 +414,14 @@ that hold repair sees the shift paths from the ports too (run 11 missed hold
 by 0.075 ns from ``ring_in_valid`` for want of them). Every
 port is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
 
+Each data port has one buffer, which stands at its pin: the chip sees one
+cell's input at each input pin and is driven from the edge at each output.
+The flow puts the buffers there after global placement and makes the port
+nets dont_touch, so that no repair adds a cell between pin and buffer; the
+floorplan check holds each buffer within 60 um of its pin. Run 13, without
+this, left a 249 fF port net on ``scan_in[4]``, which a timing model can hold
+only as one lumped capacitance.
+
 Clock tree and skew schedule
 ----------------------------
 
@@ -443,10 +451,24 @@ mode both trees carry ``clk_scan``, so the ``clk_ring`` tree is built to the
 
 The tree builder balances the registers and clock gates only, since the SRAM
 clock pins are taken off the net before it runs. It leaves the root of each
-gated branch with 16 loads and some high-level nets with long wires, so every
-clock net over the library's fanout limit of 8, or over 0.18 ns of estimated
-slew at the slow corner, is then shared among copies of its buffer, each
-placed at the centre of its loads. Each facing pair of macros gets a buffered
+gated branch with 16 loads, so every clock net over the library's fanout
+limit of 8 is then shared among copies of its buffer, each placed at the
+centre of its loads. It also hangs some registers on nets of the tree's upper
+levels, beside the clock buffers that those nets drive: such a register
+arrives a stage early, and one far from the net's driver gets a slow edge
+(159.1 ps at the typical corner in run 13, against the limit of 150 ps). Each
+gets an ``sg13g2_buf_4`` of its own beside it. A net whose register pins see
+over 0.18 ns of estimated slew at the slow corner is shared between two
+copies of its buffer, unless a clock gate drives the net before it, whose
+weak output the copy's wire would load. Buffer inputs are not judged, since
+copies hung on the level above delayed whole subtrees (run 14). The tree
+builder also puts a chain of delay buffers ahead of the root of the ungated
+registers to meet the gated branches; they are taken out one at a time while
+the latest register arrives earlier and the spread does not grow (two of four
+in run 14, which brought the latest register from 3.09 to 2.90 ns, estimated
+at the clock-tree stage). The ECO judges register clock pins again on
+extracted wires at 0.15 ns at the slow corner, where a wire-made edge reads
+0.83 of its slow value at the typical corner, and mends them the same way. Each facing pair of macros gets a buffered
 line of its own from the ``clk_core`` mux, ahead of the register tree's root
 buffer, with a ``sg13g2_buf_8`` at the mux and a ``sg13g2_buf_16`` every
 450 um after it, and small buffers ahead of the line bring its pins to the
