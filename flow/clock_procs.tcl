@@ -5,12 +5,13 @@ namespace eval srp_clock {
   variable serial 0
 }
 
-# Late rising arrival of one clock at a pin at the slow corner, in ns from
-# the clock's edge, or an empty string where the clock does not reach the pin
-proc srp_clock::arrival {pin clock} {
+# Late (max) or early (min) rising arrival of one clock at a pin at the slow
+# corner, in ns from the clock's edge, or an empty string where the clock
+# does not reach the pin
+proc srp_clock::arrival {pin clock {side max}} {
   set found {}
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
+  set paths [$vertex path_iterator rise $side]
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> corner name]
@@ -18,7 +19,7 @@ proc srp_clock::arrival {pin clock} {
       continue
     }
     set time [expr {[$path arrival] * 1e9}]
-    if {$found eq "" || $time > $found} {
+    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
       set found $time
     }
   }
@@ -26,11 +27,25 @@ proc srp_clock::arrival {pin clock} {
   return $found
 }
 
-# Mean and spread of a clock's arrivals over a list of pins
+# Midway between early and late, as the project's clock report judges the
+# skew schedule. Late arrivals alone count the SDC's 5% derate on the whole
+# path, about 0.06 ns more on the register tree than on the 1.3 ns shorter
+# SRAM lines, so lines trimmed on late arrivals came out that much late
+# (runs 13 and 15).
+proc srp_clock::midway {pin clock} {
+  set late [arrival $pin $clock max]
+  set early [arrival $pin $clock min]
+  if {$late eq "" || $early eq ""} {
+    return ""
+  }
+  expr {($late + $early) / 2.0}
+}
+
+# Mean and spread of a clock's arrivals, midway, over a list of pins
 proc srp_clock::mean_arrival {pins clock} {
   set times {}
   foreach pin $pins {
-    set time [arrival $pin $clock]
+    set time [midway $pin $clock]
     if {$time ne ""} {
       lappend times $time
     }
@@ -99,6 +114,25 @@ proc srp_clock::insert_after_driver {driver_iterm master_name prefix} {
     $iterm connect $output
   }
   return $buffer
+}
+
+# Take out a buffer that insert_after_driver put in: its loads go back onto
+# its input net
+proc srp_clock::remove_after_driver {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
 
 # Put a buffer in front of one load, beside it

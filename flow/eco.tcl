@@ -111,15 +111,15 @@ proc slow_clock_nets {} {
   return [dict values $nets]
 }
 
-# Spread of the clk_core registers' late arrivals at the slow corner. The
-# specification holds skew within a domain to 0.6 ns (measured by
-# clock_report.py midway between early and late), so a round is rejected
-# that widens it by more than 0.01 ns to over 0.55 ns.
-set skew_limit 0.55
+# Spread of the clk_core registers' arrivals at the slow corner, midway
+# between early and late as the project's clock report measures it. The
+# specification holds skew within a domain to 0.6 ns, so a round is rejected
+# that widens it by more than 0.01 ns to over 0.58 ns.
+set skew_limit 0.58
 proc register_skew {} {
   set times {}
   foreach pin [srp_eco_clock::registers clk_core] {
-    set time [srp_eco_clock::arrival $pin clk_core]
+    set time [srp_eco_clock::midway $pin clk_core]
     if {$time ne ""} {
       lappend times $time
     }
@@ -528,27 +528,20 @@ foreach net [$block getNets] {
   puts "eco: [$net getName] split into two nets of [expr {[llength $loads] - [llength $loads] / 2}] and [expr {[llength $loads] / 2}] loads"
 }
 
-# Clock nets over the slew target
-# A register hung on a net of the tree's upper levels gets a leaf buffer of
-# its own. Sharing such a net between two copies of its buffer moved whole
-# subtrees: on run 13's database it made the latest registers 0.13 ns later
-# and the skew 0.709 ns (run 14). A net that drives only registers is shared
-# between two copies of its buffer.
-set hung [dict create]
-foreach iterm [srp_clock::hung_registers] {
-  dict lappend hung [[$iterm getNet] getName] $iterm
-}
-foreach net [slow_clock_nets] {
-  set name [$net getName]
-  if {[dict exists $hung $name]} {
-    foreach iterm [dict get $hung $name] {
-      srp_clock::insert_before_load $iterm sg13g2_buf_4 eco_${round}_hung_register
-    }
-    puts "eco: $name gives its [llength [dict get $hung $name]] hung registers a leaf buffer each"
-  } else {
-    puts "eco: $name split for slew into [srp_clock::split_net $net 2] nets"
+# Register clock pins over the slew target
+# Each gets a leaf buffer of its own beside it, which leaves the load count of
+# every net as it was. Sharing a net between two copies of its buffer moved
+# whole subtrees (run 14: skew 0.709 ns), and the copy is one more load on
+# the net above, which took a net to 9 loads against the limit of 8 and had
+# run 15's round rejected.
+set slow_registers 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    srp_clock::insert_before_load [sta::sta_to_db_pin $pin] sg13g2_buf_4 eco_${round}_slow_register
+    incr slow_registers
   }
 }
+puts "eco: $slow_registers register clock pins over the slew target given a leaf buffer each"
 
 # Drivers over the slew or capacitance limit, one size up
 # repair_design is not run here: it counts antenna diodes as fanout, which

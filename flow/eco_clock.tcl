@@ -13,11 +13,12 @@ namespace eval srp_eco_clock {
   variable ring_offset 0.0
 }
 
-# Late rising arrival of a clock at a pin, at the slow corner, in ns
-proc srp_eco_clock::arrival {pin clock} {
+# Late (max) or early (min) rising arrival of a clock at a pin, at the slow
+# corner, in ns
+proc srp_eco_clock::arrival {pin clock {side max}} {
   set found {}
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
+  set paths [$vertex path_iterator rise $side]
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> corner name]
@@ -25,7 +26,7 @@ proc srp_eco_clock::arrival {pin clock} {
       continue
     }
     set time [expr {[$path arrival] * 1e9}]
-    if {$found eq "" || $time > $found} {
+    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
       set found $time
     }
   }
@@ -33,11 +34,25 @@ proc srp_eco_clock::arrival {pin clock} {
   return $found
 }
 
+# Midway between early and late, as the skew schedule is judged (the
+# project's clock report). The late arrival alone counts the SDC's 5% derate
+# on the whole path, 0.06 ns more on the register tree than on the 1.3 ns
+# shorter SRAM lines, so lines trimmed on late arrivals came out about that
+# much late in the schedule (runs 13 and 15).
+proc srp_eco_clock::midway {pin clock} {
+  set late [arrival $pin $clock max]
+  set early [arrival $pin $clock min]
+  if {$late eq "" || $early eq ""} {
+    return ""
+  }
+  expr {($late + $early) / 2.0}
+}
+
 proc srp_eco_clock::mean {pins clock} {
   set sum 0.0
   set count 0
   foreach pin $pins {
-    set time [arrival $pin $clock]
+    set time [midway $pin $clock]
     if {$time ne ""} {
       set sum [expr {$sum + $time}]
       incr count
@@ -204,10 +219,36 @@ proc srp_eco_clock::trim_schedule {{apply 1}} {
       dict lappend lines [[$entry getInst] getName] [sta_pin $iterm]
     }
   }
+  # The plan holds the group's mean. A line that is late with no trim left to
+  # take out (the FIFO pair's, 0.37 ns in runs 13 and 15) is made up for by
+  # the lines that have trims, by at most 0.1 ns each.
+  variable tolerance
+  set target [expr {$core_mean + $sram_offset}]
+  set excess 0.0
+  set free_pins 0
+  set stuck {}
+  dict for {head pins} $lines {
+    set entry [[$block findInst $head] findITerm A]
+    set error [expr {[mean $pins clk_core] - $target}]
+    if {$error > $tolerance && ![llength [trims $entry sram_trim]]} {
+      set excess [expr {$excess + $error * [llength $pins]}]
+      lappend stuck $head
+    } else {
+      incr free_pins [llength $pins]
+    }
+  }
+  set shift 0.0
+  if {$free_pins > 0} {
+    set shift [expr {min($excess / $free_pins, 0.1)}]
+  }
+  if {$shift > 0.0} {
+    puts [format "eco clock: SRAM lines with trims aim %.3f ns early for the late lines %s" $shift [join $stuck ", "]]
+  }
   set changed 0
   dict for {head pins} $lines {
     set entry [[$block findInst $head] findITerm A]
-    set moved [trim_group "SRAM line $head" $entry $pins clk_core [expr {$core_mean + $sram_offset}] sram_trim $apply]
+    set aim [expr {$head in $stuck ? $target : $target - $shift}]
+    set moved [trim_group "SRAM line $head" $entry $pins clk_core $aim sram_trim $apply]
     if {$moved != 0.0} {
       incr changed
     }

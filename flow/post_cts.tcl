@@ -204,15 +204,64 @@ proc trim {load_iterm pins clock target prefix} {
 srp_clock::update
 set core_mean [lindex [srp_clock::mean_arrival $core_pins clk_core] 0]
 puts [format "srp: clk_core registers with the SRAM lines on the mux, mean %.3f ns" $core_mean]
+# The lines are trimmed to the register mean less the offset, midway between
+# early and late as the skew schedule is judged
 set sram_target [expr {$core_mean + $sram_offset}]
+set sram_pins {}
 foreach entry $heads {
   lassign $entry head members
   set pins {}
   foreach iterm $members {
     lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
+  lappend sram_pins {*}$pins
   set arrival [trim [$head findITerm A] $pins clk_core $sram_target sram_trim]
   puts [format "srp: SRAM group at %.3f ns, planned %.3f" $arrival $sram_target]
+}
+
+# A line with no trim is as fast as it can be made, and the bare lines came
+# out late: on the placed tree the bank lines reached the SRAMs 0.15 to
+# 0.21 ns after the planned offset and the FIFO pair's 1.4 mm line 0.46 ns
+# after it, and routed, the group's mean was 0.165 ns late against the
+# schedule's tolerance of 0.15 ns (run 15). The registers are then delayed
+# instead: one sg13g2_buf_16 at a time goes in after the register root
+# buffer, which all registers share and the SRAM lines do not, while that
+# brings the group's mean closer to the plan and the latest register stays
+# within the specification's 3.0 ns insertion delay, late, as estimated here;
+# routed, that figure came 0.04 to 0.12 ns lower (runs 13 and 15).
+proc latest_late {pins clock} {
+  set latest 0.0
+  foreach pin $pins {
+    set time [srp_clock::arrival $pin $clock max]
+    if {$time ne "" && $time > $latest} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+set register_root_delay 0
+while {$register_root_delay < 3} {
+  srp_clock::update
+  set core_mean [lindex [srp_clock::mean_arrival $core_pins clk_core] 0]
+  set error [expr {[lindex [srp_clock::mean_arrival $sram_pins clk_core] 0] - ($core_mean + $sram_offset)}]
+  set latest [latest_late $core_pins clk_core]
+  puts [format "srp: SRAM group %+.3f ns from plan, latest register %.3f ns late" $error $latest]
+  if {$error <= $tolerance || $latest > 2.95} {
+    break
+  }
+  set buffer [srp_clock::insert_after_driver [$core_root findITerm X] sg13g2_buf_16 register_root_delay]
+  srp_clock::update
+  set new_mean [lindex [srp_clock::mean_arrival $core_pins clk_core] 0]
+  set new_error [expr {[lindex [srp_clock::mean_arrival $sram_pins clk_core] 0] - ($new_mean + $sram_offset)}]
+  set new_latest [latest_late $core_pins clk_core]
+  if {abs($new_error) >= abs($error) || $new_latest > 3.0} {
+    srp_clock::remove_after_driver $buffer
+    puts [format "srp: a register root delay would leave the SRAM group %+.3f ns from plan, latest %.3f ns; not kept" $new_error $new_latest]
+    break
+  }
+  incr register_root_delay
+  puts [format "srp: register root delay %d in, SRAM group %+.3f ns from plan, latest register %.3f ns late" \
+    $register_root_delay $new_error $new_latest]
 }
 
 # clk_ring tree to the clk_core register mean, so that shift mode is one domain
