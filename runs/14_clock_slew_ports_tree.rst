@@ -140,4 +140,5 @@ What followed
 -------------
 
 The three fixes (port buffers, post-CTS tree changes, ECO attempt B) went
-into one clean rebuild, run 15, at commit 0acf75b.
+into one clean rebuild, run 15, at commit 0acf75b. Its ECO rejected its
+round (run 15's record), and run 16 followed.
