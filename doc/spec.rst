@@ -479,8 +479,19 @@ register by about 0.3 ns, to an insertion delay of 3.08 ns (run 12), hence
 the smaller first buffers. The ``clk_ring`` root gets small buffers in the
 same way until its registers, under ``clk_scan``, arrive at the ``clk_core``
 register mean. The offsets are measured on the placed tree at the slow corner,
-so the routed figures of the schedule can differ from the plan by the wire
-difference (runs table).
+midway between early and late arrival as the clock report judges them, so the
+routed figures of the schedule can differ from the plan by the wire
+difference (runs table). Late arrivals alone count the 5% derate on the whole
+path, about 0.06 ns more on the register tree than on the lines, and lines
+trimmed on them came out late (runs 13 and 15). A line with no trim is as
+fast as it can be made; the bare lines reached the SRAMs 0.15 to 0.21 ns
+(banks) and 0.46 ns (FIFO pair) after the plan on run 15's placed tree. The
+registers are then delayed instead: an ``sg13g2_buf_16`` at a time goes in
+after the register root buffer, which every register shares and no line
+does, while that brings the group's mean toward the plan and the latest
+register, late and estimated, stays within 3.0 ns. The ECO measures the
+schedule again on extracted wires, puts trims in or takes them out, and lets
+lines with trims aim up to 0.1 ns early for a late line without any.
 
 .. table:: Timing budget at the slow corner
 
