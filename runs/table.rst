@@ -24,4 +24,6 @@ Run  Record                       Stage reached       WNS (ns)  TNS (ns)  Hold  
 11   11_clean_signoff.rst         routed, sign-off    -0.293    -0.61     -0.075  0         0    868,455
 12   12_closure_flow.rst          routed, timing      +0.074    0.00      +0.065  0         \-   \-
 13   13_clean_eco_signoff.rst     ECO, sign-off       +0.308    0.00      +0.131  0         0    908,985
+14   14_slew_ports_tree.rst       ECO variant s5_eco  +0.298    0.00      +0.131  \-        \-   \-
+15   15_clean_stopped.rst         ECO, rejected       -0.108    -0.11     +0.035  0         \-   \-
 ===  ===========================  ==================  ========  ========  ======  ========  ===  ==========
