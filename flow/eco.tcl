@@ -566,12 +566,18 @@ foreach line [split [read $file] "\n"] {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   }
   if {$driver ne ""} {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] 1
   }
 }
 close $file
+# Instances go by their database names, which escape the brackets that
+# OpenSTA's names leave plain (run 16 stopped on such a name here)
 proc size_up {name reason} {
   set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "eco: $name is $reason and is not in the database"
+    return 0
+  }
   set master [[$inst getMaster] getName]
   if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size] || [$inst isFixed]} {
     puts "eco: $name ($master) is $reason and is not sized"
@@ -600,7 +606,7 @@ set drivers [dict create]
 foreach end [sta::find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
   foreach pin [[$end path] pins] {
     if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 0.6} {
-      dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+      dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
     }
   }
 }
