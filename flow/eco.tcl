@@ -529,19 +529,39 @@ foreach net [$block getNets] {
 }
 
 # Register clock pins over the slew target
-# Each gets a leaf buffer of its own beside it, which leaves the load count of
-# every net as it was. Sharing a net between two copies of its buffer moved
-# whole subtrees (run 14: skew 0.709 ns), and the copy is one more load on
-# the net above, which took a net to 9 loads against the limit of 8 and had
-# run 15's round rejected.
+# Each gets a copy of its net's buffer beside it, on that buffer's input, so
+# that it keeps the number of stages from the root; where the net above has
+# 8 loads already, or the driver is no buffer, it gets a leaf buffer in front
+# instead. Sharing a net between two copies of its buffer moved whole
+# subtrees (run 14: skew 0.709 ns) and once made a ninth load on the net
+# above (run 15); a leaf buffer in front of each of 7 pins made them a stage
+# later and the midway skew 0.690 ns (run 16's first ECO).
 set slow_registers 0
+set dbu [$block getDbUnitsPerMicron]
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $clock_slew_limit} {
-    srp_clock::insert_before_load [sta::sta_to_db_pin $pin] sg13g2_buf_4 eco_${round}_slow_register
-    incr slow_registers
+  if {[get_property $pin slew_max] <= $clock_slew_limit} {
+    continue
   }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  set parent NULL
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$parent ne "NULL" && [llength [srp_clock::loads $parent]] < 8} {
+    lassign [$iterm getAvgXY] -> x y
+    set copy [srp_clock::add_buffer [[[$driver getInst] getMaster] getName] eco_${round}_slow_register \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $parent]
+    $iterm disconnect
+    $iterm connect [[$copy findITerm X] getNet]
+    puts "eco: [[$iterm getInst] getName] gets a copy of [[$driver getInst] getName]"
+  } else {
+    srp_clock::insert_before_load $iterm sg13g2_buf_4 eco_${round}_slow_register
+    puts "eco: [[$iterm getInst] getName] gets a leaf buffer"
+  }
+  incr slow_registers
 }
-puts "eco: $slow_registers register clock pins over the slew target given a leaf buffer each"
+puts "eco: $slow_registers register clock pins over the slew target mended"
 
 # Drivers over the slew or capacitance limit, one size up
 # repair_design is not run here: it counts antenna diodes as fanout, which
