@@ -45,8 +45,8 @@ Version   Commit    What happened                                              F
 1         901b134   stopped in round 1 (``invalid command name "NULL"``):      drivers collected by database names
                     drivers over a limit were looked up in the database by
                     OpenSTA's names, whose brackets the database escapes
-2         ae81cb3   round 1: setup +0.217 ns, hold +0.088 ns (fast), slew 2,  a copy of the net's buffer, on that
-                    macro nets 1, skew 0.690 ns; rejected for skew. The 7     buffer's input, beside each slow pin
+2         ae81cb3   round 1: setup +0.217, hold +0.088 ns (fast), slew 2,      a copy of the net's buffer, on that
+                    macro nets 1, skew 0.690 ns; rejected for skew. The 7      buffer's input, beside each slow pin
                     slow register pins each got a leaf buffer in front and
                     became a stage later
 3         f9ebe04   see below
