@@ -92,14 +92,18 @@ proc signal_loads {net} {
   return $loads
 }
 
-# Clock nets whose register clock pins see more than 0.15 ns at the slow
+# Clock nets whose register clock pins see more than 0.18 ns at the slow
 # corner. The specification's limit is 150 ps at the typical corner, which
 # is not loaded here. Where a pin's edge is made by a long wire rather than
 # by its driver, the typical slew is 0.83 of the slow one (run 13: 159.1 ps
 # at typical, 192.7 ps at slow, on a register 270 um from the buffer of a
-# gated branch's tree level); 0.2 ns at slow left that pin unrepaired, and
-# 0.15 ns holds every pin to the typical limit at any ratio up to 1.
-set clock_slew_limit 0.15
+# gated branch's tree level), so 150 ps is 0.18 ns at slow. 0.2 ns left that
+# pin unrepaired (run 13). 0.15 ns took in the far ends of long leaf nets,
+# the latest registers of the tree, and mending those made them 0.2 ns
+# later and the skew 0.657 ns (run 16's third ECO version); in run 13's
+# sign-off such registers read 102 to 127 ps at the typical corner, and in
+# run 16 they read 0.162 to 0.175 ns at slow on the ECO's extraction.
+set clock_slew_limit 0.18
 proc slow_clock_nets {} {
   set nets [dict create]
   foreach pin [all_registers -clock_pins] {
