@@ -49,5 +49,22 @@ Version   Commit    What happened                                              F
                     macro nets 1, skew 0.690 ns; rejected for skew. The 7      buffer's input, beside each slow pin
                     slow register pins each got a leaf buffer in front and
                     became a stage later
-3         f9ebe04   see below
+3         f9ebe04   round 1: setup +0.216, hold +0.109 ns (fast), slew 2,      clock-slew threshold 0.18 ns at slow
+                    macro nets 1, skew 0.657 ns; rejected for skew. The
+                    snapshot registers, which took leaf buffers, came
+                    0.20 ns later and became the latest; the counter leaf,
+                    whose buffer's input net took three copies, 0.08 ns
+4         77bc061   see below
 ========  ========  =========================================================  ==========================================
+
+The seven pins that versions 2 and 3 mended read 0.162 to 0.175 ns at the
+slow corner on the ECO's extraction: the far ends of two leaf nets of the
+ring node, ``u_ring_node.snapshot[51,53,54]`` and
+``u_ring_node.g_counter[0].count[3:6]``. They are among the latest
+registers, so any stage put in front of them raises the skew. In run 13's
+sign-off the same registers read 102 to 127 ps at the typical corner. The
+own clock report on version 3's round, with the ECO's extraction (midway,
+``clk_core``, slow)::
+
+   before the round   mean 2.512  earliest 2.208  latest 2.784  skew 0.575  late max 2.962
+   after the round    mean 2.520  earliest 2.214  latest 2.869  skew 0.655  late max 3.063
