@@ -10,35 +10,37 @@ the project's own Tcl hooks.
 
 ![Routed layout: banks in two columns, FIFO pair at the south-east, logic in the spine and the band north of the macros](runs/srp_routed.png)
 
-**Status: not signed off.** Run 13 rebuilt the block from a clean checkout
-(`make signoff`: synthesis, every flow stage, the ECO and the whole sign-off
-run with its record). Its verdict is SIGNOFF OPEN: 28 groups pass and the clocks group is open on one item, the clock-pin slew at the typical corner (159.1 ps on 2 of 7,203 pins against 150 ps). Setup, hold, slew,
-capacitance, fanout, DRC (1,892 s), LVS, antennas, IR drop and every other
-group pass, and so do the project's own checks (X check, scan flush, clock
-report and skew schedule, hold buffers, utilization, TopMetal2, macro input
-hold).
-What stays open is listed below and in `signoff/pending`, each with its
-figure and cause. Release 1.0 goes out from this database, as the release notes (SRP release
-1.0, in doc/) describe.
+**Status: not signed off.** The last complete sign-off is run 13's (SIGNOFF
+OPEN: 28 groups pass, the clocks group open on the clock-pin slew at the
+typical corner, 159.1 ps on 2 of 7,203 pins against 150 ps). Its figures are
+in the table below. Runs 14 to 16 worked on what it left open:
+
+- Clock-pin slew. The tree builder hangs some registers on nets of the tree's
+  upper levels, beside clock buffers; the far ones get slow edges. Post-CTS
+  now gives each such register a leaf buffer, and the ECO mends register pins
+  over 0.18 ns at the slow corner. On run 13's database the ECO alone
+  (variant `s5_eco`, run 14) passed `signoff --only clocks,timing`: clock slew
+  119.0 ps, skew 0.580 ns, setup +0.298 ns, hold +0.131 ns.
+- Timing models. Port buffers now stand at their pins, with dont_touch port
+  nets (run 13 had `scan_in[4]`'s buffer 1.4 mm from its pin). On variant
+  `s4p` (run 14) the model check of `make views` passed at every corner,
+  largest difference 0.015 ns.
+- Clock schedule. The schedule is measured midway between early and late, as
+  the clock report judges it; the bare SRAM lines were late, so post-CTS
+  delays the register root by a buffer when that brings the SRAM group to
+  its plan (run 16, routed: 0.081 ns from plan, insertion delay 2.863 ns,
+  flow SPEF).
+- Run 16 is a clean rebuild (`make signoff`) with the flow stages at commit
+  901b134; its ECO needed four versions (runs/16_clean_rebuild.rst), and the
+  sign-off run of the fourth had not finished when this was written.
 
 Open, with cause:
 
-- Clock-pin slew at the typical corner, 159.1 ps on the two registers of one
-  `u_coverage.g_slot[1].count` leaf. The tree builder hangs a few registers
-  hundreds of microns apart on one leaf; the splits after the tree (estimated
-  slew over 0.18 ns at the slow corner) and in the ECO (extracted slew over
-  0.2 ns at the slow corner) caught the others, and this leaf read just under
-  the ECO's threshold. Two attempts so far (runs 12 and 13).
-- The timing models of `make views` differ from the block's own timing by up
-  to 0.077 ns (slow) and 0.056 ns (typical) on the setup and hold constraints
-  of `scan_in[4]`, a long input port net, against the check's 0.050 ns; the
-  fast model passes (0.037 ns). The integration notes say how the chip should
-  allow for it.
+- Until run 16's sign-off is read, the open items are run 13's: the clock-pin
+  slew above, the views model check (0.077 ns at the slow corner on
+  `scan_in[4]` against 0.050 ns) and `signoff run --release` (FAIL).
 - One surviving mutant (the packer's flag of sample 0) has neither a killing
   test nor a proof (doc/verification.rst).
-- `signoff run --release` on the same database reports FAIL: the clock slew
-  above, and the record comparison against the earlier record (run 11), which
-  this run's `--record` has since replaced.
 
 ## Targets
 
