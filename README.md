@@ -32,11 +32,9 @@ in the table below. Runs 14 to 16 worked on what it left open:
   flow SPEF).
 - Run 16 is a clean rebuild (`make signoff`) with the flow stages at commit
   901b134; its ECO needed four versions (runs/16_clean_rebuild.rst). The
-  fourth (commit 77bc061) kept two rounds: setup +0.216 ns, hold +0.135 ns,
-  skew 0.580 ns on its own extraction, but `A_ADDR[0]` of banks 4 to 7 still
-  0.65 to 0.73 ns at the slow corner against 0.595 ns, which
-  `signoff/pending` now lists. Its sign-off run had not finished when this
-  was written.
+  fourth (commit 77bc061) kept three rounds: setup +0.216 ns, hold
+  +0.135 ns, no slew or capacitance miss and skew 0.584 ns on its own
+  extraction. Its sign-off run had not finished when this was written.
 
 Open, with cause:
 
