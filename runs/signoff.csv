@@ -1,16 +1,16 @@
 name,figure,value
 srp,bench_latency_cycles,10
 srp,bench_window_cycles,27
-srp,cell_area_um2,908985
+srp,cell_area_um2,909804
 srp,core_area_um2,3.96707e+06
 srp,die_area_um2,4.05293e+06
-srp,excepted_endpoints,168
+srp,excepted_endpoints,174
 srp,exceptions,15
-srp,hold_slack_ns,0.130641
+srp,hold_slack_ns,0.135622
 srp,max_delays_ns,8.51
 srp,period_ns,8.51
-srp,power_mw,85.6623
-srp,setup_slack_ns,0.307675
+srp,power_mw,85.7127
+srp,setup_slack_ns,0.215676
 srp,synth_cells,36109
-srp,timed_endpoints,36904
-srp,wire_length_um,2.99377e+06
+srp,timed_endpoints,36907
+srp,wire_length_um,3.014e+06

@@ -26,4 +26,5 @@ Run  Record                       Stage reached       WNS (ns)  TNS (ns)  Hold  
 13   13_clean_eco_signoff.rst     ECO, sign-off       +0.308    0.00      +0.131  0         0    908,985
 14   14_slew_ports_tree.rst       ECO variant s5_eco  +0.298    0.00      +0.131  \-        \-   \-
 15   15_clean_stopped.rst         ECO, rejected       -0.108    -0.11     +0.035  0         \-   \-
+16   16_clean_rebuild.rst         ECO, sign-off PASS  +0.216    0.00      +0.136  0         0    909,804
 ===  ===========================  ==================  ========  ========  ======  ========  ===  ==========
