@@ -81,7 +81,7 @@ threshold. The ECO now splits clock nets on their extracted slew as well.
 
 The placement picture coloured by unit (``runs/srp_units.png``, made from
 this run's ``6_final.def`` with ``scripts/layout_picture.py -rd units=1`` and
-since made again from run 13's, which places the units the same way) shows
+since made again from runs 13 and 16, which place the units the same way) shows
 the cluster queue, expander, coverage and address generator in the band north
 of the macro stack, the crossbar at the spine's centre and the packer from
 there south and west of the FIFO pair. The specification's floorplan section

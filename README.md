@@ -10,70 +10,60 @@ the project's own Tcl hooks.
 
 ![Routed layout: banks in two columns, FIFO pair at the south-east, logic in the spine and the band north of the macros](runs/srp_routed.png)
 
-**Status: not signed off.** The last complete sign-off is run 13's (SIGNOFF
-OPEN: 28 groups pass, the clocks group open on the clock-pin slew at the
-typical corner, 159.1 ps on 2 of 7,203 pins against 150 ps). Its figures are
-in the table below. Runs 14 to 16 worked on what it left open:
-
-- Clock-pin slew. The tree builder hangs some registers on nets of the tree's
-  upper levels, beside clock buffers; the far ones get slow edges. Post-CTS
-  now gives each such register a leaf buffer, and the ECO mends register pins
-  over 0.18 ns at the slow corner. On run 13's database the ECO alone
-  (variant `s5_eco`, run 14) passed `signoff --only clocks,timing`: clock slew
-  119.0 ps, skew 0.580 ns, setup +0.298 ns, hold +0.131 ns.
-- Timing models. Port buffers now stand at their pins, with dont_touch port
-  nets (run 13 had `scan_in[4]`'s buffer 1.4 mm from its pin). On variant
-  `s4p` (run 14) the model check of `make views` passed at every corner,
-  largest difference 0.015 ns.
-- Clock schedule. The schedule is measured midway between early and late, as
-  the clock report judges it; the bare SRAM lines were late, so post-CTS
-  delays the register root by a buffer when that brings the SRAM group to
-  its plan (run 16, routed: 0.081 ns from plan, insertion delay 2.863 ns,
-  flow SPEF).
-- Run 16 is a clean rebuild (`make signoff`) with the flow stages at commit
-  901b134; its ECO needed four versions (runs/16_clean_rebuild.rst). The
-  fourth (commit 77bc061) kept three rounds: setup +0.216 ns, hold
-  +0.135 ns, no slew or capacitance miss and skew 0.584 ns on its own
-  extraction. Its sign-off run had not finished when this was written.
+**Status: signed off (SIGNOFF PASS), run 16.** `make signoff` in a clean
+clone with `build/` empty rebuilt the block (synthesis, every flow stage and
+the ECO) and ran the whole sign-off: SIGNOFF PASS, 29 groups pass, none
+pending. Every project check passes on sign-off's extraction (X check, scan
+flush, clock report and skew schedule, hold buffers, utilization, TopMetal2,
+macro input hold). The flow stages ran at commit 901b134, the ECO at 77bc061
+and the sign-off step at 8c0cc5a; the commits between change the ECO script
+(two fixes after its first versions stopped or were rejected) and
+`signoff/pending`, not any input of a flow stage (runs/16_clean_rebuild.rst).
+The layout picture above is run 16's routed database (`scripts/layout_picture.py`).
 
 Open, with cause:
 
-- Until run 16's sign-off is read, the open items are run 13's: the clock-pin
-  slew above, the views model check (0.077 ns at the slow corner on
-  `scan_in[4]` against 0.050 ns) and `signoff run --release` (FAIL).
+- The hand-off views and `signoff run --release` of run 16 are listed in its
+  record; see there for their state.
 - One surviving mutant (the packer's flag of sample 0) has neither a killing
-  test nor a proof (doc/verification.rst).
+  test nor a proof (doc/verification.rst). It is the project's own pending
+  row, not a sign-off item: sign-off's mutant score passes (26 of 30, 19 of
+  20 control).
+- A net that reaches two facing pairs of macros gets one ECO buffer; in
+  run 16 it took three ECO rounds to bring `A_ADDR[0]` of banks 4 to 7 under
+  the macro's slew limit (0.511 ns of 0.595 at the end). A buffer for each
+  pair is the better fix and has not been written.
+- The clock-pin slew threshold of the ECO (0.18 ns at the slow corner) rests
+  on the typical-to-slow ratio of wire-made edges (0.83, run 13). Run 16's
+  worst clock pin read 135.4 ps at typical against 150.
 
 ## Targets
 
-Figures from run 13 (flow stages at commit e5efba4, ECO at 56d9e3b, sign-off
-at fb4b535; the commits after e5efba4 change the ECO script, the view
-writer, `signoff/pending` and documents, and no input of a flow stage)
-unless another run is named. The run record, "Clean rebuild, incremental ECO
-and the whole sign-off run", is in runs/.
+Figures from run 16 (flow stages at 901b134, ECO at 77bc061, sign-off and
+own checks at 8c0cc5a) unless another run is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 13, bench workload run |
-| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 13, bench workload run |
+| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 16, bench workload run |
+| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 16, bench workload run |
 | Placed instances (ties apart) | about 29,000 (ceiling 58,000) | 34,286 (6,588 ties) at `EVENTS_IN_FLIGHT` = 4, the floor | run 07 |
-| Starting utilization | 52% | 51.96% | run 13, own utilization report |
-| Die area | 4,053,000 um2 | 4,052,934 um2 (1766.40 x 2294.46 um) | run 13, sign-off |
-| Setup slack, slow corner, extracted | 0 | +0.308 ns (func); shift +18.46 ns | run 13, sign-off |
-| Hold slack, slow and fast corners | 0 | +0.131 ns (func and shift, fast corner); +0.287 ns at the slow corner | run 13, sign-off |
-| Macro input hold, both corners | 0.15 ns (schedule tolerance) | +0.152 ns fast (FIFO `A_DIN[2]`), +0.287 ns slow | run 13, own macro-hold check |
-| clk_core insertion delay, late | 3.0 ns | 2.973 ns | run 13, own clock report on sign-off's SPEF |
-| Skew within a domain | 0.6 ns | 0.578 ns func, 0.578 ns shift | run 13, own clock report |
-| `sram_early` mean, plan -1.3 ns | within 0.15 ns | -1.172 ns (0.128 late) | run 13, own clock report |
-| `clk_ring` under `clk_scan`, plan at the `clk_core` mean | within 0.15 ns | +0.037 ns | run 13, own clock report |
-| Hold buffers | under 8% of cell area | 4.77% (2,653 cells) | run 13, own hold report |
-| Static IR drop | 3% per rail | 0.058% (0.70 mV), fed at the chip grid's TopMetal2 crossings | run 13, sign-off |
-| Power on the workload | \- | 85.7 mW (typical corner) | run 13, sign-off |
-| Slew, capacitance, fanout | kit limits | no miss at any corner | run 13, sign-off |
-| Clock-pin slew, typical | 150 ps | 159.1 ps on 2 of 7,203 pins | run 13, sign-off (open) |
-| DRC, LVS | no violation | 0 DRC, LVS clean | run 13, sign-off |
-| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | run 13, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20; four survivors proved equivalent (`make formal`), one open | run 13, sign-off; formal/ |
+| Starting utilization | 52% | 51.96% | run 16, own utilization report |
+| Die area | 4,053,000 um2 | 4,052,934 um2 (1766.40 x 2294.46 um) | run 16, sign-off |
+| Setup slack, slow corner, extracted | 0 | +0.216 ns (func); shift +19.33 ns | run 16, sign-off |
+| Hold slack, slow and fast corners | 0 | +0.136 ns (func, fast corner), +0.149 ns (shift, fast); +0.373 ns at the slow corner | run 16, sign-off |
+| Macro input hold, both corners | 0.15 ns (schedule tolerance) | +0.153 ns fast (FIFO `A_DIN[1]`), +0.373 ns slow | run 16, own macro-hold check |
+| clk_core insertion delay, late | 3.0 ns | 2.973 ns | run 16, own clock report on sign-off's SPEF |
+| Skew within a domain | 0.6 ns | 0.584 ns func, 0.584 ns shift | run 16, own clock report |
+| `sram_early` mean, plan -1.3 ns | within 0.15 ns | -1.230 ns (0.070 late) | run 16, own clock report |
+| `clk_ring` under `clk_scan`, plan at the `clk_core` mean | within 0.15 ns | +0.019 ns | run 16, own clock report |
+| Hold buffers | under 8% of cell area | 4.72% (2,629 cells) | run 16, own hold report |
+| Static IR drop | 3% per rail | 0.065% (0.78 mV), fed at the chip grid's TopMetal2 crossings | run 16, sign-off |
+| Power on the workload | \- | 85.7 mW (typical corner) | run 16, sign-off |
+| Slew, capacitance, fanout | kit limits | no miss at any corner | run 16, sign-off |
+| Clock-pin slew, typical | 150 ps | 135.4 ps | run 16, sign-off |
+| DRC, LVS | no violation | 0 DRC (1,413 s), LVS clean | run 16, sign-off |
+| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | run 16, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20; four survivors proved equivalent (`make formal`), one open | run 16, sign-off; formal/ |
 
 ## Layout of the repository
 
@@ -113,7 +103,7 @@ illegal macro or an unconnected supply), the checks on their bad inputs, and
 `signoff run signoff/srp.toml --record` and then the project's own checks
 (`make own-checks`: X check, scan flush, clock report and skew schedule, hold
 buffers, utilization, TopMetal2, macro input hold) on sign-off's extraction.
-On this machine it took about 50 minutes for the flow stages, 38 for the ECO and 36 for the sign-off run and checks (run 13). Other targets: `make synth`,
+On this machine it took about 50 minutes for the flow stages, 43 for the ECO (three rounds) and 33 for the sign-off run and checks (run 16). Other targets: `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
 `make eco`, `make views` (GDS, LEF, Liberty per corner, netlists, SPEF and
 SDC of the ECO's result in `build/views/base/`, each model checked against
