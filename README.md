@@ -23,8 +23,11 @@ The layout picture above is run 16's routed database (`scripts/layout_picture.py
 
 Open, with cause:
 
-- The hand-off views and `signoff run --release` of run 16 are listed in its
-  record; see there for their state.
+- Nothing of sign-off is open: `signoff run signoff/srp.toml --release` on
+  run 16's database also gives SIGNOFF PASS (30 groups, the record
+  comparison with run 16's figures among them). `make views` builds every
+  view and its model check passes at every corner (largest difference
+  0.017 ns against 0.050 ns), now that each port's buffer stands at its pin.
 - One surviving mutant (the packer's flag of sample 0) has neither a killing
   test nor a proof (doc/verification.rst). It is the project's own pending
   row, not a sign-off item: sign-off's mutant score passes (26 of 30, 19 of
