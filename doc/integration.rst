@@ -9,11 +9,12 @@ them in ``build/views/<variant>-work/``. The folder's
 ``manifest.sha256`` lists every view with its checksum, so
 ``sha256sum -c manifest.sha256`` confirms a copy.
 
-Every figure in these notes names the run that made it. Release 1.0 ships
-the database of run 13. The figures marked run 12 come from the routed
+Every figure in these notes names the run that made it. Release 1.1 ships
+the database of run 16, the first that sign-off passes (SIGNOFF PASS, also
+with ``--release``). The figures marked run 12 come from the routed
 database of run 12 (variant ``s3a1``) and sign-off's extraction and timing of
-it; run 13 has the same floorplan, pins, grid and scan chains, and its timing
-figures are given where they were measured.
+it; runs 13 and 16 have the same floorplan, pin places, grid and scan
+chains, and their timing figures are given where they were measured.
 
 Views
 =====
@@ -112,36 +113,38 @@ insertion delay below. The port budgets count from the mean register arrival,
 so the chip balances its own tree to the mean. The earliest and latest
 registers bound the block's own skew.
 
-.. table:: Register clock arrival from the clock pin, run 13 (ns, midway between early and late, with 5% derates)
+.. table:: Register clock arrival from the clock pin, run 16 (ns, midway between early and late, with 5% derates)
 
    ============ ======= =========== =========== ======= ========== =======
    Clock        Mode    Registers   Corner      Mean    Earliest   Latest
    ============ ======= =========== =========== ======= ========== =======
-   ``clk_core`` func    7,037       slow        2.470   2.219      2.797
-                                    typical     1.615   \-         \-
-                                    fast        1.123   \-         \-
-   ``clk_ring`` func    166         slow        2.311   2.218      2.395
-                                    typical     1.444   \-         \-
-                                    fast        0.962   \-         \-
-   ``clk_scan`` shift   7,203       slow        2.618   2.366      2.945
-                                    typical     1.701   \-         \-
-                                    fast        1.180   \-         \-
+   ``clk_core`` func    7,037       slow        2.518   2.209      2.793
+                                    typical     1.644   \-         \-
+                                    fast        1.142   \-         \-
+   ``clk_ring`` func    166         slow        2.368   2.269      2.459
+                                    typical     1.485   \-         \-
+                                    fast        0.996   \-         \-
+   ``clk_scan`` shift   7,203       slow        2.626   2.317      2.901
+                                    typical     1.690   \-         \-
+                                    fast        1.164   \-         \-
    ============ ======= =========== =========== ======= ========== =======
 
-The means are sign-off's ``clock_arrival_*`` figures of run 13, and the
+The means are sign-off's ``clock_arrival_*`` figures of run 16, and the
 slow corner's earliest and latest come from the project's clock report on
 sign-off's extraction of the same database (its latest late arrival, the
 insertion delay, is 2.973 ns for ``clk_core``). The earliest and latest at
-the typical and fast corners were not measured on run 13; run 12's spread
-at those corners was 0.42 and 0.33 ns for ``clk_core``. Run 13's ECO moved the
-``clk_ring`` root 0.26 ns earlier, so in shift mode the ring registers now
-arrive 0.037 ns after the ``clk_core`` mean.
+the typical and fast corners were not measured on run 16; run 12's spread
+at those corners was 0.42 and 0.33 ns for ``clk_core``. Run 16's ECO moved the
+``clk_ring`` root two trim buffers earlier, so in shift mode the ring
+registers arrive 0.019 ns after the ``clk_core`` mean.
 
 The twenty SRAM clock pins are clocked early on purpose (the specification,
 section Clock tree and skew schedule, plans 1.3 ns before the ``clk_core``
 register mean at the slow corner). They are inside the block and need nothing
-from the chip. At the slow corner run 13 has them 1.172 ns early (run 12:
-1.216 ns), within the schedule's 0.15 ns of the plan.
+from the chip. At the slow corner run 16 has them 1.230 ns early (run 13:
+1.172 ns), within the schedule's 0.15 ns of the plan. Post-CTS delays the
+register root by one buffer for that, since the SRAM lines cannot be made
+faster (the specification, section Clock tree and skew schedule).
 
 .. table:: SRAM clock pins against the ``clk_core`` register mean, run 12 (ns, estimates)
 
@@ -312,8 +315,10 @@ matters little to the block. We claim 0.1% of the specification's 3% per rail
 for the block, which covers the measured 0.06% with margin, and leave 2.9%
 (34.8 mV) to the chip grid, the pads and the package. The drop that the chip's
 own straps add across the block counts in the chip's share. Sign-off of the
-run 13 database, which release 1.0 ships, read 0.70 mV (0.058%) with the same
-677 VDD and 638 VSS feed points; run 12 was not measured.
+run 13 database, which release 1.0 shipped, read 0.70 mV (0.058%) with the same
+677 VDD and 638 VSS feed points; run 12 was not measured. Run 16, which
+release 1.1 ships, read 0.78 mV (0.065%) on VDD and 0.62 mV (0.052%) on VSS
+in sign-off.
 
 SRAM pins tied inside the block
 ===============================
@@ -378,9 +383,10 @@ A few properties of the models matter at the chip:
   model's.
 - Each clock-to-output arc is one table, used for early and late paths, and it
   follows the latest path.
-- An output pin's capacitance is the wire capacitance of its port net
-  (run 12, slow corner: 0.118 pF on ``out_valid``), and the tables are indexed
-  by that plus the chip's load.
+- An output pin's capacitance is the wire capacitance of its port net, from
+  the port buffer at the pin (run 16, slow corner: 6.9 fF on ``out_valid``;
+  run 12, before the buffers stood at their pins, 0.118 pF), and the tables
+  are indexed by that plus the chip's load.
 - Time the chip with propagated clocks. With an ideal clock OpenSTA takes the
   model's clock tree path out of every arc.
 - ``VDD`` and ``VSS`` are plain inputs in the models, without timing.
@@ -444,31 +450,26 @@ beyond it could turn a hold check that the chip sees as met into a real miss.
 ``rst_core_n`` and ``rst_ring_n`` are not compared, because the block bounds
 them by ``set_max_delay`` alone (see Port budgets).
 
-.. table:: Model against the flat block, run 12 (model minus block, ns)
+.. table:: Model against the flat block, run 16 (model minus block, ns)
 
    ===================== ======== ========= ========= ========= ========= ==========
    Corner                Figures  Setup     Hold      Late      Early     Result
    ===================== ======== ========= ========= ========= ========= ==========
-   ``slow_1p08V_125C``   1,444    +0.068    -0.069    -0.006    +0.017    fails (8)
-   ``typ_1p20V_25C``     1,444    +0.048    -0.048    -0.004    +0.008    passes
-   ``fast_1p32V_m40C``   1,444    +0.032    -0.032    -0.007    -0.006    passes
+   ``slow_1p08V_125C``   1,444    -0.001    +0.001    +0.001    +0.017    passes
+   ``typ_1p20V_25C``     1,444    -0.001    +0.001    +0.001    +0.009    passes
+   ``fast_1p32V_m40C``   1,444    -0.001    +0.001    +0.001    +0.004    passes
    ===================== ======== ========= ========= ========= ========= ==========
 
-Each column gives the largest difference of its kind. Nearly every figure
-agrees within a few picoseconds. The largest differences are on inputs with
-long port nets, where the slew at the pin is a ramp in the model and the
-buffer's own waveform in the block: ``scan_in[4]`` (0.27 pF of wire),
-``smp_data[131]`` and ``smp_data[212]``. There the model's setup constraint is
-larger and its hold constraint smaller than the block's. At the slow corner
-eight figures on these three inputs are over the tolerance, by up to
-0.019 ns, so ``make views`` fails on run 12 and writes no manifest. Until
-that is settled, the chip should take the hold constraints of ``scan_in[4]``,
-``smp_data[131]`` and ``smp_data[212]`` at the slow corner 0.07 ns larger than
-the model gives. On the run 13 database, which release 1.0 ships, the largest
-differences are 0.077 ns at the slow corner and 0.056 ns at the typical one,
-both on ``scan_in[4]``, and 0.037 ns at the fast corner, so the chip should
-take ``scan_in[4]``'s hold constraint 0.08 ns larger at the slow and typical
-corners.
+Each column gives the largest difference of its kind; the largest, early
+clock-to-output, is on ``ring_out_data[6]``. Runs 12 and 13 failed this
+check at the slow corner (0.068 and 0.077 ns) on inputs with long port nets,
+``scan_in[4]`` worst (its buffer stood 1.4 mm from its pin, 0.25 pF of
+wire), where the slew at the pin is a ramp in the model and the driver's
+waveform through the wire in the block. With each port's buffer at its pin
+(see Outline, pins and layers) the slow model gives ``scan_in[4]`` 4.6 fF,
+and the difference is gone. The model carries no on-chip variation, so the
+chip still closes hold at the SRP's inputs with the margin of the derate
+table above.
 
 ``make views-cases`` runs the checks on bad inputs and passes only when each
 fails: the slow model posing as the fast one, and the fast model with the

@@ -149,3 +149,25 @@ extraction, midway)::
    ring_shift     shift    166    0.000    0.019   0.019   -0.078   0.112
 
 The insertion delay meets its limit with 27 ps to spare, as in run 13.
+
+Release bar and views
+---------------------
+
+``signoff run signoff/srp.toml --release --out build/signoff/release`` on the
+same database, after the run above had recorded its figures::
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS srp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make views VIEWS_PARASITICS=build/signoff/srp/parasitics`` built every view
+from sign-off's extraction and passed all its checks::
+
+   views: abstract has 368 signal pins as placed and blocks Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+   views: every figure of build/views/base/srp_slow_1p08V_125C.lib is within 0.050 ns of the flat timing, largest 0.017 ns (early)
+   views: every figure of build/views/base/srp_typ_1p20V_25C.lib is within 0.050 ns of the flat timing, largest 0.009 ns (early)
+   views: every figure of build/views/base/srp_fast_1p32V_m40C.lib is within 0.050 ns of the flat timing, largest 0.004 ns (early)
+
+With the port buffers at their pins, the slow model's pin capacitance of
+``scan_in[4]`` is 4.6 fF (run 13: 252 fF) and of ``out_valid`` 6.9 fF
+(run 12: 118 fF).

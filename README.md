@@ -17,9 +17,11 @@ pending. Every project check passes on sign-off's extraction (X check, scan
 flush, clock report and skew schedule, hold buffers, utilization, TopMetal2,
 macro input hold). The flow stages ran at commit 901b134, the ECO at 77bc061
 and the sign-off step at 8c0cc5a; the commits between change the ECO script
-(two fixes after its first versions stopped or were rejected) and
+(three fixes after its first versions stopped or were rejected) and
 `signoff/pending`, not any input of a flow stage (runs/16_clean_rebuild.rst).
 The layout picture above is run 16's routed database (`scripts/layout_picture.py`).
+Release 1.1 goes out from this database, as its release notes (SRP release
+1.1, in doc/) describe.
 
 Open, with cause:
 
@@ -36,6 +38,10 @@ Open, with cause:
   run 16 it took three ECO rounds to bring `A_ADDR[0]` of banks 4 to 7 under
   the macro's slew limit (0.511 ns of 0.595 at the end). A buffer for each
   pair is the better fix and has not been written.
+- The insertion delay (2.973 ns against 3.0) and the skew (0.584 ns against
+  0.6) meet their limits with 27 and 16 ps to spare; post-CTS now trades the
+  SRAM schedule against the insertion delay on estimated wires, and a
+  rebuild that places differently can land on either side.
 - The clock-pin slew threshold of the ECO (0.18 ns at the slow corner) rests
   on the typical-to-slow ratio of wire-made edges (0.83, run 13). Run 16's
   worst clock pin read 135.4 ps at typical against 150.
