@@ -98,6 +98,16 @@ macro-hold:
 	if [ -n "$$failed" ]; then echo "macro-hold: FAIL in$$failed" | tee -a $(CHECK_REPORTS)/macro_hold.rpt; exit 1; fi; \
 	echo "macro-hold: PASS" | tee -a $(CHECK_REPORTS)/macro_hold.rpt
 
+# Power by cell class and by unit from sign-off's instance power table
+# (typical corner, workload activity). POWER_BEFORE=TABLE adds a comparison
+# with an earlier table and POWER_LIMIT_MW a ceiling on the total.
+POWER_TABLE ?= $(CHECK_SIGNOFF)/power/instances.tsv
+.PHONY: power-report
+power-report:
+	@mkdir -p $(CHECK_REPORTS) && rm -f $(CHECK_REPORTS)/$(subst -,_,$@).rpt
+	$(CHECK_PYTHON) scripts/power_report.py --table $(POWER_TABLE) $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
+	  $(if $(POWER_LIMIT_MW),--limit-mw $(POWER_LIMIT_MW)) --report $(CHECK_REPORTS)/power_report.rpt
+
 # All seven, each run even when an earlier one fails
 own-checks:
 	@failed=""; \
@@ -162,4 +172,25 @@ own-checks-cases:
 	grep -q "MISS 1 pins have no hold check, such as macro/A_DIN.1." $(CASE_BUILD)/macro_hold_late_clock.rpt
 	grep -q "^  A_BIST_EN = 0  *every macro" $(CASE_BUILD)/macro_hold_late_clock.rpt
 	grep -q "macro-hold: FAIL missing input tests/cases/macro_hold_missing.spef" $(CASE_BUILD)/macro_hold_missing.rpt
+	$(CHECK_PYTHON) scripts/power_report.py --table tests/cases/power_table_bad.tsv \
+	  --report $(CASE_BUILD)/power_table_bad.rpt; \
+	  test $$? -eq 1 && test "$$(tail -n 1 $(CASE_BUILD)/power_table_bad.rpt)" = "power-report: FAIL"
+	grep -q "^FAIL: .*power_table_bad.tsv line 6: 4 fields, expected 6$$" $(CASE_BUILD)/power_table_bad.rpt
+	$(CHECK_PYTHON) scripts/power_report.py --table tests/cases/power_table_small.tsv --limit-mw 12 \
+	  --report $(CASE_BUILD)/power_table_small.rpt > /dev/null
+	for row in "macros  *1 .* 5\.0000" "clock buffers  *4 .* 2\.5000" "delay and dummy cells  *2 .* 1\.0000" \
+	  "clock gates  *1 .* 0\.3000" "flip-flops  *2 .* 1\.0000" "data buffers  *5 .* 1\.0000" \
+	  "  placement repair  *1  *0\.2000" "  hold  *1  *0\.2000" "  ports  *2  *0\.4000" "  other  *1  *0\.2000" \
+	  "logic  *2 .* 0\.8000" "tie cells  *1 .* 0\.0000" "fill and taps  *2 .* 0\.0000" "total  *20 .* 11\.6000"; do \
+	  grep -q "^$$row  *[0-9.]*%$$" $(CASE_BUILD)/power_table_small.rpt || { echo "power-report: no row '$$row'"; exit 1; }; \
+	done
+	for row in "g_bank\[0\]\.u_bank  *2 .* 5\.500" "u_packer  *3 .* 0\.800" "flow-inserted  *13 .* 4\.500" \
+	  "synthesis, flat  *2 .* 0\.800" "block clock nets  *3  *2\.000" "u_packer  *1  *0\.500"; do \
+	  grep -q "^$$row$$" $(CASE_BUILD)/power_table_small.rpt || { echo "power-report: no row '$$row'"; exit 1; }; \
+	done
+	tail -n 1 $(CASE_BUILD)/power_table_small.rpt | grep -q "^power-report: PASS$$"
+	$(CHECK_PYTHON) scripts/power_report.py --table tests/cases/power_table_small.tsv --limit-mw 11 \
+	  --report $(CASE_BUILD)/power_table_over.rpt > /dev/null; \
+	  test $$? -eq 1 && grep -q "^MISS total power 11.600 mW is over the limit of 11.000 mW$$" \
+	  $(CASE_BUILD)/power_table_over.rpt
 	@echo "every check failed on its case, as it must"
