@@ -71,7 +71,7 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
 	$(ORFS) do-3_6_place_repair_timing
 
 # Clock tree, routing and finishing, each from the stage before
-CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_procs.tcl constraints/srp_flow.sdc
+CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_procs.tcl flow/reset_tree.tcl flow/scan_restitch.tcl constraints/srp_flow.sdc
 ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 	$(call content_sum,$< $(CTS_INPUTS))

@@ -330,3 +330,78 @@ proc srp_clock::trim_register_root {root_name clock} {
   }
   return $removed
 }
+
+# Level of a clock buffer: 0 for one that drives no other buffer (registers
+# or clock gates), 1 for one that drives level-0 buffers, and so on
+proc srp_clock::buffer_height {inst} {
+  variable heights
+  set name [$inst getName]
+  if {[info exists heights($name)]} {
+    return $heights($name)
+  }
+  set height 0
+  foreach iterm [loads [[$inst findITerm X] getNet]] {
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match sg13g2_buf_* $master] && [[$load findITerm X] getNet] ne "NULL"} {
+      set height [expr {max($height, 1 + [buffer_height $load])}]
+    }
+  }
+  set heights($name) $height
+  return $height
+}
+
+# Tree buffers to the smallest size that keeps the slew at their loads
+# within a target at the slow corner, bottom level first, so that each
+# level sees the smaller inputs of the one below. Buffers placed by these
+# hooks (ports, roots, SRAM lines, trims) keep their size.
+proc srp_clock::size_tree {levels} {
+  variable heights
+  array unset heights
+  set db [ord::get_db]
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]
+        || [regexp {port_buffer|clock_root|sram_|ring_trim|register_root} [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set height [buffer_height $inst]
+    if {$height < [llength $levels]} {
+      lappend buffers [list $height $inst]
+    }
+  }
+  update
+  set count 0
+  foreach entry [lsort -integer -index 0 $buffers] {
+    lassign $entry height inst
+    lassign [lindex $levels $height] smallest target
+    set original [[$inst getMaster] getName]
+    set pins [lmap iterm [loads [[$inst findITerm X] getNet]] {
+      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    set chosen $original
+    foreach size [lrange $sizes [lsearch $sizes $smallest] [expr {[lsearch $sizes $original] - 1}]] {
+      $inst swapMaster [$db findMaster $size]
+      set worst 0.0
+      foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $target} {
+        set chosen $size
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $chosen} {
+      $inst swapMaster [$db findMaster $chosen]
+    }
+    if {$chosen ne $original} {
+      incr count
+    }
+  }
+  return $count
+}

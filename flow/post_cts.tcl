@@ -44,6 +44,16 @@ foreach net $wide {
 # Registers on the tree's upper levels
 puts "srp: [srp_clock::buffer_hung_registers sg13g2_buf_4 hung_register] registers hung beside clock buffers given a leaf buffer each"
 
+# Tree buffers by load
+# The tree builder sizes the branches under the clock gates from its largest
+# buffer, and its leaves from sg13g2_buf_4. The bottom level, which drives
+# registers and clock gates, drops to as small as sg13g2_buf_2, and the level
+# above to sg13g2_buf_8, as long as their loads see 0.14 and 0.10 ns at the
+# slow corner. Taking the level above down to sg13g2_buf_4 as well made the
+# latest register 0.1 ns later, 3.07 ns at the slow corner (run 17).
+set_propagated_clock [all_clocks]
+puts "srp: [srp_clock::size_tree {{sg13g2_buf_2 0.14} {sg13g2_buf_8 0.10}}] tree buffers made smaller"
+
 # Clock nets over the slew target
 # Sign-off holds register clock pins to 150 ps at the typical corner, which
 # is about 200 ps at the slow one. A net whose register pins see more is
@@ -269,6 +279,12 @@ set ring_pins [srp_clock::register_pins clk_ring]
 set ring_target [expr {[lindex [srp_clock::mean_arrival $core_pins clk_scan] 0] + $ring_offset}]
 set arrival [trim [$ring_root findITerm A] $ring_pins clk_scan $ring_target ring_trim]
 puts [format "srp: clk_ring registers under clk_scan at %.3f ns, planned %.3f" $arrival $ring_target]
+
+# Reset trees
+source $::env(SRP_FLOW)/reset_tree.tcl
+
+# Scan chains by leaf
+source $::env(SRP_FLOW)/scan_restitch.tcl
 
 # New cells onto legal sites
 detailed_placement

@@ -100,18 +100,20 @@ macro-hold:
 
 # Power by cell class and by unit from sign-off's instance power table
 # (typical corner, workload activity). POWER_BEFORE=TABLE adds a comparison
-# with an earlier table and POWER_LIMIT_MW a ceiling on the total.
+# with an earlier table. The ceiling is release 1.2's goal, 10% below release
+# 1.1's 85.7 mW.
 POWER_TABLE ?= $(CHECK_SIGNOFF)/power/instances.tsv
+POWER_LIMIT_MW ?= 77.0
 .PHONY: power-report
 power-report:
 	@mkdir -p $(CHECK_REPORTS) && rm -f $(CHECK_REPORTS)/$(subst -,_,$@).rpt
 	$(CHECK_PYTHON) scripts/power_report.py --table $(POWER_TABLE) $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
 	  $(if $(POWER_LIMIT_MW),--limit-mw $(POWER_LIMIT_MW)) --report $(CHECK_REPORTS)/power_report.rpt
 
-# All seven, each run even when an earlier one fails
+# All eight, each run even when an earlier one fails
 own-checks:
 	@failed=""; \
-	for check in xprop scan-flush clock-report hold-report util-report top-metal2 macro-hold; do \
+	for check in xprop scan-flush clock-report hold-report util-report top-metal2 macro-hold power-report; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \

@@ -64,6 +64,12 @@ LIBRARIES = {
 }
 
 
+def shown(path):
+    """A path as the schedule names it: from the repository's root where it lies below it."""
+    relative = os.path.relpath(os.path.abspath(path))
+    return path if relative.startswith("..") else relative
+
+
 class ReportError(Exception):
     pass
 
@@ -392,10 +398,10 @@ def main():
         lines, misses, schedule, references = judge(table, modes)
         if args.schedule:
             if args.table:
-                sources = [f"from the clock table {Path(args.table).resolve()}, no database read"]
+                sources = [f"from the clock table {shown(args.table)}, no database read"]
             else:
-                sources = [f"from the database {Path(args.db).resolve()}",
-                           f"with the parasitics {Path(args.parasitics).resolve()}"
+                sources = [f"from the database {shown(args.db)}",
+                           f"with the parasitics {shown(args.parasitics)}"
                            if args.parasitics != "placement" else "with wires estimated from placement"]
                 sources += [f"in {mode} with {', '.join(files)}" for mode, files in modes.items()]
             write_schedule(args.schedule, schedule, references, sources)

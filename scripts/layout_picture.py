@@ -34,7 +34,7 @@ unit_colors = {
     "clock tree": 0xb0b0b0,
     "unassigned": 0xffff00,
 }
-clock_tree = re.compile(r"^(clkbuf|clkload|delaybuf|sram_clock_buf|ring_trim_buf|clock_root_buf)")
+clock_tree = re.compile(r"^(clkbuf|clkload|delaybuf|sram_clock_buf|sram_trim_buf|ring_trim_buf|clock_root_buf|clock_mux_buf|register_root_delay_buf|hung_register_buf)")
 
 
 # Unit from the instance name, or None for cells that synthesis and repair named by number
