@@ -405,3 +405,47 @@ proc srp_clock::size_tree {levels} {
   }
   return $count
 }
+
+# A small buffer ahead of each leaf whose registers all arrive early, more
+# than a margin before the mean, a few rounds while any such leaf is left
+proc srp_clock::delay_earliest {clock margin rounds master_name prefix} {
+  set pins [register_pins $clock]
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    update
+    lassign [mean_arrival $pins $clock] mean earliest latest
+    set leaves [dict create]
+    foreach pin $pins {
+      set time [midway $pin $clock]
+      if {$time eq ""} {
+        continue
+      }
+      set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set driver [[[$register findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set name [[$driver getInst] getName]
+      if {[dict exists $leaves $name]} {
+        dict set leaves $name [expr {max([dict get $leaves $name], $time)}]
+      } else {
+        dict set leaves $name $time
+      }
+    }
+    set added 0
+    set block [ord::get_db_block]
+    dict for {name time} $leaves {
+      if {$time < $mean - $margin} {
+        insert_before_load [[$block findInst $name] findITerm A] $master_name $prefix
+        incr added
+      }
+    }
+    puts [format "srp: %s registers %.3f to %.3f ns, mean %.3f; %d early leaves delayed" \
+      $clock $earliest $latest $mean $added]
+    incr total $added
+    if {$added == 0} {
+      break
+    }
+  }
+  return $total
+}

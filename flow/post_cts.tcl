@@ -23,6 +23,16 @@ foreach port {clk_core clk_ring clk_scan} {
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $port] -location [list $x $y] \
     -buffer_name ${port}_port_buffer -net_name ${port}_port
 }
+# The pins' wires to the clock muxes, 1.1 mm long, at double width and
+# spacing. Routed at the default rule, run 18's clk_core wire took a detour
+# through 107 um of Metal2 and reached the mux with a 0.43 ns edge, against
+# 0.23 ns in run 16, which made every clk_core arrival 0.17 ns later.
+create_ndr -name srp_clock_pin -spacing {Metal2:Metal5 0.42} -width {Metal2:Metal5 0.4}
+foreach port {clk_core clk_ring clk_scan} {
+  set buffer [[lindex [srp_clock::loads [[$block findBTerm $port] getNet]] 0] getInst]
+  assign_ndr -ndr srp_clock_pin -net [[[$buffer findITerm X] getNet] getName]
+}
+
 set core_root [srp_clock::insert_after_driver [[$block findInst u_clock_mux_core.u_cell] findITerm X] sg13g2_buf_16 clock_root]
 set ring_root [srp_clock::insert_after_driver [[$block findInst u_clock_mux_ring.u_cell] findITerm X] sg13g2_buf_16 clock_root]
 
@@ -103,6 +113,14 @@ foreach entry $slow_nets {
 
 # Delay ahead of the ungated register tree
 puts "srp: [srp_clock::trim_register_root clkbuf_regs_0_clk_core clk_core] delay buffers taken out ahead of the ungated register tree"
+
+# Early leaves
+# Routed, the spread of the register arrivals grows by about 0.17 ns over
+# this estimate, most of it below the mean: run 18 came out at 0.605 ns
+# against the specification's 0.6, its earliest registers 0.33 ns before the
+# mean. Leaves whose registers all arrive over 0.17 ns early get a small
+# buffer ahead of them.
+puts "srp: [srp_clock::delay_earliest clk_core 0.17 2 sg13g2_buf_2 early_leaf] early leaves delayed"
 
 # Arrivals on the built tree
 srp_clock::update

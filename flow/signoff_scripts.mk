@@ -110,6 +110,13 @@ power-report:
 	$(CHECK_PYTHON) scripts/power_report.py --table $(POWER_TABLE) $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
 	  $(if $(POWER_LIMIT_MW),--limit-mw $(POWER_LIMIT_MW)) --report $(CHECK_REPORTS)/power_report.rpt
 
+# The skew schedule and hold-cell report of a release, copied from its own
+# checks into doc/
+.PHONY: release-reports
+release-reports: $(CHECK_REPORTS)/skew_schedule.rst $(CHECK_REPORTS)/hold_report.rpt
+	cp $(CHECK_REPORTS)/skew_schedule.rst doc/skew_schedule.rst
+	cp $(CHECK_REPORTS)/hold_report.rpt doc/hold_report.rpt
+
 # All eight, each run even when an earlier one fails
 own-checks:
 	@failed=""; \
