@@ -196,8 +196,10 @@ if {$step eq "measure"} {
 
   # The kit has one set of extraction rules. The slow corner is read with 12%
   # more capacitance than nominal and the fast one with 12% less, as sign-off
-  # reads them, by scaling the capacitance unit of the SPEF.
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  # reads them, by scaling the capacitance unit of the SPEF. The slow corner
+  # takes 2% more on top: a net the ECO read under its driver's 300 fF limit
+  # came out at 300.4 fF in sign-off (run 18).
+  foreach {corner scale} {slow 1.14 fast 0.88} {
     set file [open [parasitics_file $round $corner] w]
     puts -nonewline $file [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
     close $file
@@ -463,32 +465,55 @@ puts "eco: [srp_eco_clock::trim_schedule] clock groups trimmed"
 # A long net to a macro pin is limited by its wire resistance at the far
 # end, which a stronger driver does not cure, so a buffer is placed in the
 # channel beside the pins. For a facing pair the middle of the pins lies in
-# the channel, and a single pin gets it 15 um out from its macro's edge.
+# the channel, and a single pin gets it 15 um out from its macro's edge. A
+# net that reaches several pairs gets a buffer at each: one buffer between
+# two pairs left A_ADDR[0] of banks 4 and 5 at 0.638 ns against 0.595
+# (run 18), and took three rounds in run 16.
 set macro_buffers 0
+set dbu [$block getDbUnitsPerMicron]
 dict for {name loads} [macro_input_nets] {
-  set x 0
-  set y 0
+  set groups {}
   foreach pin $loads {
-    set iterm [sta::sta_to_db_pin $pin]
-    set box [$iterm getBBox]
-    set macro [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    if {[$box yMin] > ([$macro yMin] + [$macro yMax]) / 2} {
-      set outward 15
-    } else {
-      set outward -15
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> px py
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] gx gy members
+      if {abs($px - $gx) + abs($py - $gy) < 200 * $dbu} {
+        lappend members $pin
+        lset groups $index [list $gx $gy $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $px $py [list $pin]]
     }
   }
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr {$x / [llength $loads] / $dbu}]
-  set y [expr {$y / [llength $loads] / $dbu}]
-  if {[llength $loads] == 1} {
-    set y [expr {$y + $outward}]
+  foreach group $groups {
+    set members [lindex $group 2]
+    set x 0
+    set y 0
+    foreach pin $members {
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      set macro [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      if {[$box yMin] > ([$macro yMin] + [$macro yMax]) / 2} {
+        set outward 15
+      } else {
+        set outward -15
+      }
+    }
+    set x [expr {$x / [llength $members] / $dbu}]
+    set y [expr {$y / [llength $members] / $dbu}]
+    if {[llength $members] == 1} {
+      set y [expr {$y + $outward}]
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins $members -location [list $x $y] \
+      -buffer_name macro_input_buffer -net_name macro_input
+    incr macro_buffers
   }
-  insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list $x $y] \
-    -buffer_name macro_input_buffer -net_name macro_input
-  incr macro_buffers
 }
 puts "eco: $macro_buffers buffers at macro pins"
 
