@@ -17,8 +17,10 @@ eco: $(ECO_RESULTS)/6_final.gds
 # Rounds of repair and reroute. The input and each round's result are
 # extracted in a session of their own; a round is kept only if no class of
 # miss got worse, and the rounds end at a clean result, at a rejected round
-# or when they are used up. The last database kept is filled and written as
-# the variant's 6_1_fill.
+# or when they are used up. A round whose repair session stops is rejected:
+# in run 19 the router's incremental pass stopped with DRT-0206 on a clock
+# pin's wire of double width, in the second round. The last database kept
+# is filled and written as the variant's 6_1_fill.
 ECO_SESSION = $(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STEP=$(1) ECO_ROUND=$(2) ECO_INPUT=$(3) \
   RUN_LOG_NAME_STEM=6_0_eco_$(2)_$(1) run >/dev/null
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco_clock.tcl
@@ -31,7 +33,11 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/eco_clo
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  test "$$(cat $(ECO_REPORTS)/6_0_eco_$$((round - 1)).verdict)" = keep || break; \
 	  start=$$(date +%s); \
-	  $(call ECO_SESSION,repair,$${round},$$input); \
+	  if ! $(call ECO_SESSION,repair,$${round},$$input); then \
+	    grep '^eco: \|^eco round\|ERROR' $(ECO_LOGS)/6_0_eco_$${round}_repair.log; \
+	    echo "eco: round $$round stopped in its repair session and is rejected"; \
+	    break; \
+	  fi; \
 	  grep '^eco: \|^eco round' $(ECO_LOGS)/6_0_eco_$${round}_repair.log; \
 	  test -f $(ECO_RESULTS)/6_0_eco_$$round.odb || exit 1; \
 	  $(call ECO_SESSION,measure,$${round},$(ECO_RESULTS)/6_0_eco_$${round}.odb); \
