@@ -337,6 +337,19 @@ through a two-flop synchronizer. The core leaves reset on the second rising
 ``clk_ring`` edge after ``rst_ring_n`` rises. In test mode both resets bypass
 their synchronizers.
 
+Each synchronized reset reaches its registers through a buffer tree of its
+own after the bypass mux, so both modes share it. The core reset reaches
+3,072 reset pins through a root buffer beside the mux, a trunk to the centre
+of its loads and a split into groups of at most eight by place, with an
+``sg13g2_buf_4`` at each group and ``sg13g2_buf_8`` or ``sg13g2_buf_16``
+above; no wire between two of its buffers is longer than 500 um. Timing-driven
+placement had left it a chain of ``sg13g2_buf_1`` cells up to ten deep, with
+0.71 ns edges at the reset pins at the slow corner, which no repair changed
+since no limit was broken; the tree brings the worst edge to 0.28 ns
+(estimated at placement on run 16's database). It is
+built after the clock tree, since built at placement its cells moved
+registers enough to make the clock tree 0.1 ns later (run 17).
+
 Each crossing belongs to the domain that owns its data. ``MAX_AGE`` is owned by
 the ring, the status snapshot by the core. The copy of each in the other
 domain is cleared by a synchronous clear that is the owner's reset passed
@@ -389,7 +402,12 @@ uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock, with 5%
 on-chip variation. Clock gates are ``srp_clock_gate`` wrappers around
 ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. Scan uses eight chains,
 chain 7 for the ``clk_ring`` domain; no chain ends on a synchronizer's first
-stage.
+stage. The chains are first stitched by location, in bands of 40 um, right
+after the first global placement. Once the clock tree is built, each chain is
+stitched again through the same registers, ending on the same one, a leaf net
+at a time with the nearest leaf next. A hop between two registers of one leaf
+sees almost no skew, so hold repair leaves most hops alone: the hold cells at
+the clock-tree stage fell from 1,699 to 869 (run 17).
 
 .. table:: Port budgets at the slow corner, against the mean register clock arrival
 
@@ -449,6 +467,27 @@ but not judged. In shift
 mode both trees carry ``clk_scan``, so the ``clk_ring`` tree is built to the
 ``clk_core`` register mean arrival.
 
+The tree builder is given ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16``, with ``sg13g2_buf_4`` for its leaves and no dummy loads.
+It still builds the branches under the clock gates from its largest buffer,
+so every tree buffer below the trunk is then taken to the smallest size that
+keeps the slew at its loads within 0.14 ns (the bottom level, which drives
+registers and clock gates, down to ``sg13g2_buf_2``) or 0.10 ns (the level
+above, down to ``sg13g2_buf_8``) at the slow corner. In release 1.1 every
+tree buffer was an ``sg13g2_buf_16`` and the tree drew 15.9 mW of the
+workload's 85.7 mW; sized so, it drew 7.3 mW in run 18. A smaller level
+above the leaves made the latest register 0.1 ns later (run 17).
+
+The wire from each clock pin's buffer to its mux, 1.1 mm long, is routed at
+double width and spacing. At the default rule run 18 routed the ``clk_core``
+one with a detour, and its 0.43 ns edge at the mux made every ``clk_core``
+arrival 0.17 ns later. The spread of the register arrivals also grew by about
+0.17 ns from the placed tree to the routed one in runs 16 and 18, most of it
+below the mean, so a leaf whose registers all arrive over 0.17 ns before the
+mean on the placed tree gets a small buffer ahead of it. In run 19 the three
+pin wires of double width came out open, which sign-off's routing, LVS and
+DRC checks fail, so this rule is not yet a working part of the design.
+
 The tree builder balances the registers and clock gates only, since the SRAM
 clock pins are taken off the net before it runs. It leaves the root of each
 gated branch with 16 loads, so every clock net over the library's fanout
@@ -457,7 +496,7 @@ centre of its loads. It also hangs some registers on nets of the tree's upper
 levels, beside the clock buffers that those nets drive: such a register
 arrives a stage early, and one far from the net's driver gets a slow edge
 (159.1 ps at the typical corner in run 13, against the limit of 150 ps). Each
-gets an ``sg13g2_buf_4`` of its own beside it. A net whose register pins see
+gets a buffer of its own beside it, sized with the bottom level. A net whose register pins see
 over 0.18 ns of estimated slew at the slow corner is shared between two
 copies of its buffer, unless a clock gate drives the net before it, whose
 weak output the copy's wire would load. Buffer inputs are not judged, since

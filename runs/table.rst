@@ -27,4 +27,7 @@ Run  Record                       Stage reached       WNS (ns)  TNS (ns)  Hold  
 14   14_slew_ports_tree.rst       ECO variant s5_eco  +0.298    0.00      +0.131  \-        \-   \-
 15   15_clean_stopped.rst         ECO, rejected       -0.108    -0.11     +0.035  0         \-   \-
 16   16_clean_rebuild.rst         ECO, sign-off PASS  +0.216    0.00      +0.136  0         0    909,804
+17   17_power_tree.rst            clock tree          \-        \-        \-      \-        \-   \-
+18   18_clean_power_tree.rst      ECO, sign-off FAIL  +0.255    0.00      +0.126  0         0    811,590
+19   19_clean_release.rst         ECO, sign-off FAIL  +0.334    0.00      +0.081  0         9    812,130
 ===  ===========================  ==================  ========  ========  ======  ========  ===  ==========

@@ -38,7 +38,7 @@ INVERTER_CELL = re.compile(r"sg13g2_inv_")
 # three clock pins and the two clock muxes. A copy that splits a clock net
 # starts with its source's name, so it falls in the same class.
 CLOCK_NAME = re.compile(r"clkbuf_|sram_clock_buf_|sram_trim_buf_|ring_trim_buf_|register_root_delay_buf_"
-                        r"|clock_root_buf_|clock_mux_buf_|hung_register_buf_|eco_\d+_slow_register_buf_"
+                        r"|clock_root_buf_|clock_mux_buf_|early_leaf_buf_|hung_register_buf_|eco_\d+_slow_register_buf_"
                         r"|clk_(core|ring|scan)_port_buffer|u_clock_mux_(core|ring)\.")
 DELAY_NAME = re.compile(r"delaybuf_|clkload\d")
 CLOCK_WORD = re.compile(r"clk|clock", re.IGNORECASE)
