@@ -7,6 +7,7 @@
     "rtl/srp_clock_gate.sv",
     "rtl/srp_clock_mux.sv",
     "rtl/srp_sram_2p512x32.sv",
+    "rtl/srp_sram_2p1024x32.sv",
     "rtl/srp_sample_in.sv",
     "rtl/srp_bank.sv",
     "rtl/srp_cluster_queue.sv",

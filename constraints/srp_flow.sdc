@@ -24,9 +24,7 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Data nets are held to 1.5 ns at the slow corner, well under the library's
-# 2.5 ns, because a weak gate on a long net costs more than a buffer here.
-# This limit is for implementation only; sign-off judges the library's.
+# The block's data transition limit, as sign-off holds it (srp_func.sdc)
 set_max_transition 1.5 [current_design]
 
 # Port budgets count from the registers' mean clock arrival

@@ -23,6 +23,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Data transition limit of the block
+# The library's tables end at a 2.51 ns edge, with their last span from
+# 1.26 ns. Edges are held to 1.5 ns, under a fifth of the clock period, so
+# that a weak gate on a long net is mended rather than timed from that span.
+set_max_transition 1.5 [current_design]
+
 # Port budgets count from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]

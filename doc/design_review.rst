@@ -7,7 +7,12 @@ boundaries and corners, clock and power plans, and the design's own hazards.
 Rows 1 to 13 come from the first review of the plan, rows 14 to 17 from a
 second review, rows 18 to 22 were found while the specification was
 written, and row 23 was found in the sign-off reports of run 11. Each row names the test or run that covers it. The bench runs are
-listed in the verification plan.
+listed in the verification plan. Row 24 is a limit of the bench that the
+verification plan records, and applies to both levels. Rows D1 to D4 come
+from the review of the derivative ``srp256`` (256 sample periods), which
+worked its plan against the requirements, the base's plan, specification and
+RTL, and the kit's views of both macros. The tests and runs that cover rows 24
+and D1 to D4 are named here as the ones that must show each row closed.
 
 .. table:: Review findings
 
@@ -67,4 +72,25 @@ listed in the verification plan.
    23   Registers that drive macro pins were not within 0.1 ns of      medium   Hold repair margin of 0.15 ns; ``macro-hold`` reads every macro              ``macro-hold`` at slow and fast in ``func`` and ``shift``;
         the mean (91 of 414), and the FIFO's ``A_DIN`` had 0.05 ns              input pin's hold at both corners and fails under 0.15 ns; the                skew schedule script (``macro_drivers`` reported)
         of hold at the fast corner (run 11)                                     0.1 ns rule is reported only
+   24   The bench cannot inject a parity error, so the parity flag of  medium   A bench run that upsets one stored bit through the project's own simulation  that bench run at ``srp`` and ``srp256``, with an upset in
+        a data word is never exercised, and a block that never set it,          model of the macro, so that a read meets a parity mismatch                   sample 0 of a word among its cases; the data word that
+        or set it on the wrong word, would pass                                                                                                              carries the upset sample is flagged and no other
+   D1   ``srp256``: at ``MAX_AGE`` = 240 with steady sampling, a       high     The depth counts to 255, and both headers carry an 8-bit time in bits that   bench runs of ``designs/srp256.json`` at ages 1, 128, 200,
+        cluster 200 periods old is flagged and sent with headers and            were zero, with the cluster header's lower fields one bit down               ``max_age`` and ``max_age`` + 1 with steady sampling,
+        no data, because the depth stops at 127 as in the base, and                                                                                          header time checked
+        its 7-bit header time shows a sample time of 200 as 72
+   D2   ``srp256``: a 1.35 ns ``sram_early`` plan makes the registers  high     ``sram_early`` planned 1.15 ns early, leaving the read path about 1.4 ns at  ``srp256`` clock report on the placed tree and at sign-off
+        arrive 1.35 ns after macro clock lines that are already as              the group mean and 1.15 ns at a late pin, with the capture registers within  (insertion at most 3.0 ns, group within 0.15 ns of plan);
+        fast as they can be made and, on the taller die, about 350 um           about 150 um of the pins; macro input hold kept by hold repair and           sign-off setup of the bank read paths; ``macro-hold``;
+        longer (230 um more from pin to mux), so the insertion delay            ``macro-hold``; the plan may move once, with a reason from a placed-tree     hold cells under 8%
+        comes near 3.15 ns against 3.0                                          run, before the first routed run
+   D3   ``srp256``: a group mean at -1.44 ns, inside its 0.15 ns       medium   At 1.15 ns the plan leaves 0.35 ns to the limit; the skew schedule gives the ``srp256`` skew schedule, every macro clock pin's offset
+        tolerance, puts the earliest macro clock pin at -1.51 ns, over          per-pin limit beside the tolerance of the mean                               at most 1.5 ns
+        the 1.5 ns offset limit, which holds for every pin
+   D4   ``srp256``: the macro, floorplan and grid scripts that find    medium   At the release commit the base is rebuilt by one ``make signoff`` and must   base ``make signoff`` at the release commit, SIGNOFF PASS
+        the 512 x 32 master by name must learn the second one, and a            pass as release 1.2 did, or its final database is shown identical to release with every own check passing
+        change in their commands or query order moves the base's                1.2's
+        placement and tree, which have 38 ps of skew and 77 ps of hold
+        to spare; a netlist comparison does not show it (run 18 missed
+        the skew limit after a tree script change)
    ==== ============================================================== ======== ============================================================================ ==========================================================

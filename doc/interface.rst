@@ -3,7 +3,9 @@ SRP interface
 
 This is what the SRP shows at its ports and ring registers. Word formats,
 the readable window and the coverage rules are given in the specification
-(sections Normal operation and Register ring) and are not repeated here.
+(sections Normal operation and Register ring) and are not repeated here. The
+derivative level ``srp256`` differs only in the width of its sample time and
+of ``MAX_AGE``, as section Derivative srp256 below says.
 
 Ports
 =====
@@ -77,9 +79,10 @@ Where requests meet
    =============================================== ===================================================================================
    Case                                            Outcome
    =============================================== ===================================================================================
-   Read and write of one bank word                 Cannot happen. Reads are limited to ages 1 to ``max_age`` (at most 126), and a
-                                                   job's age is rechecked at each beat, so the write period and the period read
-                                                   never share a word. A read that would have been too old is flagged instead.
+   Read and write of one bank word                 Cannot happen. Reads are limited to ages 1 to ``max_age`` (at most 126, and
+                                                   at most 254 in ``srp256``), and a job's age is rechecked at each beat, so the
+                                                   write period and the period read never share a word. A read that would have
+                                                   been too old is flagged instead.
    Overlapping windows of one event                The later cluster reads only crystals whose recorded sample count is below its
                                                    own ``n``, and it reads those with all ``n`` samples. The earlier cluster's
                                                    words come first, since clusters leave in acceptance order.
@@ -97,11 +100,13 @@ Where requests meet
    ``rst_core_n`` during a transfer                Clusters and words inside the core are lost. A cluster offered in the cycle of
                                                    the assertion is not taken. ``out_valid`` falls with the reset.
    ``rst_ring_n`` during a transfer                The frame in transit is lost, and a write whose byte 5 had not arrived is not
-                                                   done. The core keeps running with ``MAX_AGE`` at 120 within 3 cycles.
+                                                   done. The core keeps running with ``MAX_AGE`` at 120 (248 in ``srp256``)
+                                                   within 3 cycles.
    ``rst_core_n`` during a status crossing         The ring's status copy is zero within 3 ``clk_ring`` cycles of the assertion.
                                                    A read in those cycles returns any value.
-   ``rst_ring_n`` during a ``MAX_AGE`` crossing    The core's copy is 120 within 3 ``clk_core`` cycles, whatever the core had
-                                                   captured, and a value above 126 is never used.
+   ``rst_ring_n`` during a ``MAX_AGE`` crossing    The core's copy is 120 (248 in ``srp256``) within 3 ``clk_core`` cycles,
+                                                   whatever the core had captured, and a value above 126 (254 in ``srp256``) is
+                                                   never used.
    Ring frame for this node during a ring reset    Not acted on, and not forwarded.
    =============================================== ===================================================================================
 
@@ -112,3 +117,67 @@ The register map and frame format are in the specification (Register ring).
 A frame with ``hops`` equal to zero is answered by the first node it reaches,
 so a chain of nodes is addressed by hop count from the ring master. The done
 op (3) tells the master that a node acted on the frame.
+
+Derivative srp256
+=================
+
+``srp256`` is the same block with 256 sample periods (8.71 us) instead of 128.
+Its sample time has 8 bits on the two input ports and in both headers, and
+``MAX_AGE`` has 8 bits as well. Transfers, the storage behind a held output,
+the resets, the ring frames and every other port and register are the base's.
+The ``ID`` register reads 53525031 at both levels. The full word layouts are
+given in the specification (section Derivative srp256).
+
+.. table:: Ports that differ in ``srp256``
+
+   ====================== ===== ====== ========== =============================================================
+   Port                   Dir   Width  Clock      Use
+   ====================== ===== ====== ========== =============================================================
+   ``smp_time[7:0]``      in    8      clk_core   period number, read on the ``smp_first`` beat
+   ``clu_data[26:0]``     in    27     clk_core   cluster word, sample time in bits 7:0
+   ====================== ===== ====== ========== =============================================================
+
+In the cluster word every field above the time moves one bit up. In the
+headers the time grows into the zero bits below it, so the cluster header's
+fields below the time move one bit down. Data words do not change.
+
+.. table:: Field positions
+
+   ================ ================= ============ ============
+   Word             Field             ``srp``      ``srp256``
+   ================ ================= ============ ============
+   ``clu_data``     tag               25:17        26:18
+   ``clu_data``     samples - 1       16:14        17:15
+   ``clu_data``     window            13           14
+   ``clu_data``     column            12:10        13:11
+   ``clu_data``     row               9:7          10:8
+   ``clu_data``     time              6:0          7:0
+   event header     time              52:46        52:45
+   event header     zero              45:0         44:0
+   cluster header   time              52:46        52:45
+   cluster header   flag              45           44
+   cluster header   window            44           43
+   cluster header   row               43:41        42:40
+   cluster header   column            40:38        39:37
+   cluster header   samples - 1       37:35        36:34
+   cluster header   word count        34:27        33:26
+   cluster header   zero              26:0         25:0
+   ================ ================= ============ ============
+
+The type bits (63:62) and the tag (61:53) of both headers stay where they are.
+
+.. table:: ``MAX_AGE`` at both levels
+
+   ========================================== ============ ============
+   Property                                   ``srp``      ``srp256``
+   ========================================== ============ ============
+   bits                                       6:0          7:0
+   value after a ring reset                   120          248
+   largest value stored and used              126          254
+   ========================================== ============ ============
+
+A written value above the largest is stored as the largest. At the reset
+value both levels flag a cluster for a period up to seven periods ahead of the
+one being written, since its age is 128 - ``k`` or 256 - ``k`` for ``k``
+periods ahead. The usable trigger latency for each window size and sample
+count is tabled in the specification (section Usable trigger latency).

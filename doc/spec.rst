@@ -8,6 +8,11 @@ flat hard block, ``srp``, in IHP SG13G2, clocked by ``clk_core`` at 117.5 MHz
 (8.51 ns). A sample period is four core cycles (34.04 ns), so the banks hold
 128 x 34.04 ns = 4.36 us of history.
 
+A derivative level, ``srp256``, keeps 256 sample periods (8.71 us) for
+detectors whose trigger latency is longer. It is built from the same RTL with
+one define, and section Derivative srp256 lists every figure in which it
+differs. Everywhere else this document gives the base level's figures.
+
 The block follows the decoupled access/execute organization of *HiDISC: A
 Decoupled Architecture for Data-Intensive Applications* (section 3) and of the
 embedded decoupled-architecture study, *Decoupled Architectures for Embedded
@@ -265,16 +270,37 @@ beats: ``2n`` for a 3 x 3 window away from the edge and ``6n`` for a 5 x 5
 window. The margin of 8 cycles covers the pipeline ahead of the first beat and
 the distance from the age check to the macro.
 
-.. table:: Usable trigger latency at ``max_age`` = 120
+The table gives this oldest age at the default ``max_age`` of each level, and
+the trigger latency it allows, which is that age in periods of 34.04 ns. For
+example, a 5 x 5 cluster of four samples takes 24 beats, so its margin is
+``ceil(32 / 4)`` = 8 periods, and at ``max_age`` = 120 it can be accepted up
+to 112 periods (3.81 us) after its first sample was written. A smaller
+``max_age`` lowers every oldest age by the difference. A window clipped at the
+tile edge, or one with groups that have nothing left to read, takes fewer
+beats, so the table's figures hold for it too.
 
-   ========== ======== ====== ============ ===================
-   Window     Samples  Beats  Oldest age   Latency
-   ========== ======== ====== ============ ===================
-   3 x 3      1        2      117          3.98 us
-   3 x 3      8        16     114          3.88 us
-   5 x 5      4        24     112          3.81 us
-   5 x 5      8        48     106          3.61 us
-   ========== ======== ====== ============ ===================
+.. table:: Usable trigger latency at the default ``max_age`` (120 in ``srp``, 248 in ``srp256``)
+
+   ======== ======== ====== ============ ========= ============== =========
+   Window   Samples  Beats  ``srp`` age  Latency   ``srp256`` age Latency
+   ======== ======== ====== ============ ========= ============== =========
+   3 x 3    1        2      117          3.98 us   245            8.34 us
+   3 x 3    2        4      117          3.98 us   245            8.34 us
+   3 x 3    3        6      116          3.95 us   244            8.31 us
+   3 x 3    4        8      116          3.95 us   244            8.31 us
+   3 x 3    5        10     115          3.91 us   243            8.27 us
+   3 x 3    6        12     115          3.91 us   243            8.27 us
+   3 x 3    7        14     114          3.88 us   242            8.24 us
+   3 x 3    8        16     114          3.88 us   242            8.24 us
+   5 x 5    1        6      116          3.95 us   244            8.31 us
+   5 x 5    2        12     115          3.91 us   243            8.27 us
+   5 x 5    3        18     113          3.85 us   241            8.20 us
+   5 x 5    4        24     112          3.81 us   240            8.17 us
+   5 x 5    5        30     110          3.74 us   238            8.10 us
+   5 x 5    6        36     109          3.71 us   237            8.07 us
+   5 x 5    7        42     107          3.64 us   235            8.00 us
+   5 x 5    8        48     106          3.61 us   234            7.97 us
+   ======== ======== ====== ============ ========= ============== =========
 
 Register ring
 =============
@@ -312,6 +338,7 @@ to a read-only register are ignored.
    ======= =========== ===== ========= ==========================================
    0x00    ID          RO    53525031  block identifier
    0x01    MAX_AGE     RW    120       bits 6:0; a written value above 126 is stored as 126
+                                         (``srp256``: bits 7:0, reset 248, limit 254)
    0x02    SCRATCH     RW    0         32 bits for the ring's own tests
    0x10    CLUSTERS    RO    0         clusters accepted, 16 bits, wraps
    0x11    WORDS       RO    0         words transferred on ``out_*``, 16 bits
@@ -374,8 +401,8 @@ own clock edges.
 Clusters and words that were inside the core when ``rst_core_n`` was asserted
 are lost. In the up to 3 cycles between a reset's assertion and the
 synchronous clear, a capture that coincides with it may take a mix of old and
-reset bits; ``MAX_AGE`` values above 126 are then read as 126, and a status
-read in that time may return any value.
+reset bits; ``MAX_AGE`` values above 126 are then read as 126 (above 254 as
+254 in ``srp256``), and a status read in that time may return any value.
 
 Each reset must be held low for at least 4 ``clk_ring`` cycles (400 ns), which
 covers the two-flop clear in the other domain and the handshake flop behind
@@ -439,6 +466,16 @@ nets dont_touch, so that no repair adds a cell between pin and buffer; the
 floorplan check holds each buffer within 60 um of its pin. Run 13, without
 this, left a 249 fF port net on ``scan_in[4]``, which a timing model can hold
 only as one lumped capacitance.
+
+Every data pin is held to a transition time of 1.5 ns at every corner, in
+the implementation and sign-off constraints of both levels. The library's
+delay tables end at a 2.51 ns edge, and their last span runs from 1.26 ns,
+so a limit at the end of the tables would let a weak gate on a long net be
+timed from that coarse span. 1.5 ns is under a fifth of the clock period,
+and a slower edge is mended by sizing or buffering its driver. Release 1.2,
+which had no limit of its own, left 28 pins over 1.5 ns at the slow corner,
+the worst at 1.86 ns on an ``sg13g2_xnor2_1`` output (run 21, read on
+sign-off's parasitics). Clock pins keep their own, tighter limits.
 
 Clock tree and skew schedule
 ----------------------------
@@ -601,6 +638,7 @@ Units
    ``srp_out_fifo``            two macros as 512 x 64, read pipeline, read-ahead buffer
    ``srp_ring_node``           frames, registers, status counters' ring side, crossings
    ``srp_sram_2p512x32``       wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   ``srp_sram_2p1024x32``      wrapper of ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (``srp256`` banks)
    ``srp_clock_gate``          wrapper of ``sg13g2_slgcp_1``
    ``srp_clock_mux``           test clock mux
    ``srp_sync``                two-flop synchronizer
@@ -669,3 +707,151 @@ straps as a Metal1 channel that the grid generator could not repair (run 01),
 so the rails reach TopMetal1 through stacked vias and Metal5 in the cell area
 is left to signals. Nothing is drawn on TopMetal2, which belongs to the chip grid. Signals
 route on Metal1 to Metal5. Static drop is at most 3% per rail.
+
+Derivative srp256
+=================
+
+Some detectors need longer than the base's 4.36 us to form a trigger. For
+them the derivative ``srp256`` keeps 256 sample periods, 256 x 34.04 ns =
+8.71 us of history, in eight bank macros of twice the depth. It is a second
+level of the same design, with the same top module ``srp`` and the same RTL
+files. One define, ``SRP_PERIODS``, sets the number of periods: 128 when it is
+not given, 256 for the derivative. The derivative's design file
+(``designs/srp256.json``) passes the define to synthesis, the testbench and
+sign-off, and its sign-off configuration is ``signoff/srp256.toml``. Without
+the define, synthesis must give the base's netlist unchanged, with the same
+cells and the same instance and net names.
+
+Function, clocks, modes, port budgets, pin edges, targets and the acceptance
+rule are the base's. So are the SRAM word, the data word, the coverage rules,
+the queue depths, the pipeline with its 10 cycles to the first word and 27
+cycles per 5 x 5 event of four samples, the output FIFO, and every port and
+register that this section does not name. What changes follows from the
+number of periods, mostly through the sample time, which is 8 bits wide
+instead of 7.
+
+.. table:: Figures that follow from the number of periods
+
+   ================================================ ========================== ==========================
+   Figure                                           ``srp``                    ``srp256``
+   ================================================ ========================== ==========================
+   sample periods                                   128                        256
+   history                                          4.36 us                    8.71 us
+   sample time (ports, slots, headers)              7 bits                     8 bits
+   bank macro                                       512 x 32                   1024 x 32
+   bank word address of beat ``k``, period ``p``    ``{p[6:0], k[1:0]}``       ``{p[7:0], k[1:0]}``
+   age of period ``p``                              ``(W - p) mod 128``        ``(W - p) mod 256``
+   age rewritten in the next period                 127                        255
+   largest depth ``D``                              127                        255
+   ``MAX_AGE`` bits                                 6:0                        7:0
+   ``MAX_AGE`` after reset                          120                        248
+   largest ``max_age``                              126                        254
+   age of a cluster ``k`` periods ahead of ``W``    ``128 - k``                ``256 - k``
+   beat read address for sample ``s``               ``{(t+s) mod 128, col}``   ``{(t+s) mod 256, col}``
+   ================================================ ========================== ==========================
+
+Ports and output words
+----------------------
+
+The sample time takes one more bit on both input ports. In the cluster word
+it stays at the bottom, so every other field sits one bit higher than in the
+base.
+
+.. table:: Ports that change
+
+   ==================== ===== ====== ========== ===========================================
+   Port                 Dir   Width  Clock      Use
+   ==================== ===== ====== ========== ===========================================
+   ``smp_time[7:0]``    in    8      clk_core   period number, read on the ``smp_first`` beat
+   ``clu_data[26:0]``   in    27     clk_core   cluster word
+   ==================== ===== ====== ========== ===========================================
+
+.. table:: Cluster word ``clu_data[26:0]`` in ``srp256``
+
+   ======= ============== ===========================================
+   Bits    Field          Meaning
+   ======= ============== ===========================================
+   26:18   tag            event tag, wraps at 512
+   17:15   samples - 1    ``n - 1``, one to eight samples
+   14      window         1: 5 x 5, 0: 3 x 3
+   13:11   column         centroid column, 0 to 7
+   10:8    row            centroid row, 0 to 7
+   7:0     time           sample time ``t`` of the first sample
+   ======= ============== ===========================================
+
+In both headers the sample time grows by one bit into the zero bits below it.
+The event header's other fields stay where they are, and every cluster header
+field below the time moves one bit lower. Data words do not change.
+
+.. table:: Event header in ``srp256``
+
+   ======= ===================================
+   Bits    Field
+   ======= ===================================
+   63:62   ``2'b10``
+   61:53   tag
+   52:45   sample time
+   44:0    zero
+   ======= ===================================
+
+.. table:: Cluster header in ``srp256``
+
+   ======= ===================================================
+   Bits    Field
+   ======= ===================================================
+   63:62   ``2'b11``
+   61:53   tag
+   52:45   sample time
+   44      flag: the sample range failed the window check
+   43      window (1: 5 x 5)
+   42:40   centroid row
+   39:37   centroid column
+   36:34   samples - 1
+   33:26   number of data words that follow (0 to 128)
+   25:0    zero
+   ======= ===================================================
+
+Storage
+-------
+
+Each bank is one ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` of 1024 words, behind
+the wrapper ``srp_sram_2p1024x32``, and ``srp_bank`` picks the wrapper from
+the number of periods. The macro has the 512 x 32's pins, apart from
+``A_ADDR`` and ``B_ADDR``, which have 10 bits. It measures 685.49 x 385.37 um
+and has its 380 signal pins on one long edge, like the 512 x 32. At the slow
+corner it reads in 7.30 to 7.71 ns (7.47 to 7.53 ns with a clock edge of 0.10
+to 0.15 ns and 10 to 35 fF of load), about 0.85 ns later than the 512 x 32.
+Its setup and hold tables are those of the 512 x 32. The output FIFO keeps
+its two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, since the output rate does
+not change.
+
+Readable window and registers
+-----------------------------
+
+The rules of section Readable window hold with the figures of the table above.
+A period is readable when ``1 <= age <= min(max_age, D)``, and ``max_age`` is
+at most 254, because age 255 is rewritten within the next period, as age 127
+is in the base.
+
+A value above 254 written to ``MAX_AGE`` is stored as 254. A ring reset
+returns the core's copy to 248, and a core copy above 254 after a mixed
+capture is read as 254. The reset value of 248 keeps the base's look-ahead. A
+cluster ``k`` periods ahead of the write period has age ``256 - k``, so at 248
+every cluster up to seven periods ahead is flagged, as 120 does out of 128 in
+the base.
+
+The depth ``D`` counts to 255. If it stopped at 127, as in the base,
+``min(max_age, D)`` could never exceed 127, so every cluster older than 127
+periods would be flagged and sent with its headers and no data words, and the
+derivative would read no further back than the base (row D1 of the design
+review).
+
+Because ``max_age`` is at most 254, the age of a waiting queue entry, window
+register or job passes through 255 before it wraps, so its sticky expired bit
+catches any wait of more than 256 periods. The coverage slots keep an 8-bit
+sample time, and a hit still needs the tag and the time to match. The compare
+is one bit wider, and the coverage loop still closes in one cycle.
+``EVENTS_IN_FLIGHT`` stays 4.
+
+The usable trigger latency at the default ``max_age`` of 248 is given for
+each window size and sample count in section Usable trigger latency.

@@ -5,10 +5,23 @@ The top-level testbench ``srp_tb`` (``tb/srp_tb.sv``) drives ``srp`` through its
 ports only and checks every word that leaves it against the reference model
 ``srp_model`` (``model/srp_model.sv``). Both were written from the
 specification. The bench is built with Verilator (``--binary --timing``) over
-the RTL, the kit's SRAM model with ``FUNCTIONAL`` and the kit's cell models,
-and each run is selected with ``+test=NAME`` (and ``+seed=N`` for the random
-runs). A run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog stops
-it at 2 ms of simulated time.
+the RTL, the project's own model of the two SRAM macros (``tb/models/``, see
+Stored-bit upsets) and the kit's cell models, and each run is selected with
+``+test=NAME`` (and ``+seed=N`` for the random runs). A run ends with
+``BENCH PASS`` or ``BENCH FAIL``, and a watchdog stops it at 2 ms of simulated
+time.
+
+One bench serves both levels. The model and the bench take the number of
+sample periods from the define ``SRP_PERIODS`` (128 when it is not given, 256
+for ``srp256``, whose design file passes it) and derive every width and limit
+they use from it: the time bits, ``MAX_AGE`` after reset and its limit, the
+depth at which the count of written periods stops, the fields of the cluster
+word, and the header fields from the sample time down. The runs give ages
+relative to these, for example ``max_age`` + 1, or ``PERIODS`` - 2 for a
+cluster two periods ahead, so each run checks the same case at both levels.
+With the define unset, each of the twelve runs of the base gave exactly the
+log it gave before the bench was made configurable. The upset cases of the
+edges run and the held ages of the queue run were added after that.
 
 How the bench drives the block
 ==============================
@@ -18,8 +31,8 @@ are sampled half a period later, so each transfer is judged as the block sees
 it. Samples run as the cluster finder would see them: one beat every
 ``clk_core`` cycle, four beats a period, ``smp_time`` counting up. Each sample
 is a function of the period number written, the row and the column, so every
-read can be checked and a sample read from a later pass of the same 7-bit
-period number is told apart from the right one. ``smp_time`` carries random
+read can be checked and a sample read from a later pass of the same period
+number is told apart from the right one. ``smp_time`` carries random
 values on the beats that are not the first of a period.
 
 Clusters are offered with ``clu_valid`` held until taken, and the bench
@@ -87,39 +100,43 @@ Runs
    ``test=workload``        0.2 s  latency on an idle block in each phase of the period, then 150
                                    back-to-back single-cluster 5 x 5 four-sample events with
                                    ``out_ready`` high and status reads, printing both figures
-   ``test=random seed=1``   0.5 s  360 random clusters from a pool of recent events (any window,
+   ``test=random seed=1``   0.3 s  360 random clusters from a pool of recent events (any window,
                                    centroid and sample count, 5% out of the window, gaps on
                                    ``clu_valid``) with ``out_ready`` random, toggling, patterned and
                                    held low, a sample pause, a ``MAX_AGE`` change and ring traffic
-   ``test=random seed=2``   0.6 s  as seed 1
-   ``test=random seed=3``   0.4 s  as seed 1
+   ``test=random seed=2``   0.5 s  as seed 1
+   ``test=random seed=3``   0.3 s  as seed 1
    ``test=overlap``         0.1 s  overlapping windows of one event, back to back and with gaps,
                                    with ``out_ready`` high and at 40%, and the second review's
                                    cases b and d
-   ``test=edges``           0.1 s  every centroid with both windows and one or eight samples, then
-                                   overlapping corner clusters of one event under back-pressure
-   ``test=ages``            0.2 s  the review table's window, slot and latency cases, the second
-                                   review's case a, a job held past 128 periods, and the depth
+   ``test=edges``           0.2 s  every centroid with both windows and one or eight samples,
+                                   overlapping corner clusters of one event under back-pressure,
+                                   then stored-bit upsets in every bank (see Stored-bit upsets)
+   ``test=ages``            0.3 s  the review table's window, slot and latency cases, the second
+                                   review's case a, a job held past the banks' depth, and the depth
                                    after a jump in ``smp_time`` and after a short period
-   ``test=reset_alone``     0.3 s  each reset alone in mid-traffic with the first access after it,
+   ``test=reset_alone``     0.1 s  each reset alone in mid-traffic with the first access after it,
                                    the second review's case c, and status during a core reset
-   ``test=reset_sweep``     0.8 s  resets of minimum length (core, ring, both) at each core cycle of
+   ``test=reset_sweep``     0.7 s  resets of minimum length (core, ring, both) at each core cycle of
                                    a ``MAX_AGE`` transfer and at 25 ns steps across a status read
-   ``test=registers``       1.2 s  every register, frames for other nodes, idle and done frames,
+   ``test=registers``       0.8 s  every register, frames for other nodes, idle and done frames,
                                    frames cut short, ``MAX_AGE`` values and their use by the core,
                                    writes one address bit away from ``MAX_AGE`` and ``SCRATCH``, and
                                    every unused address read once all four counters are above zero
-   ``test=queue``           0.7 s  the block filled behind ``out_ready`` held low with samples
-                                   paused, fresh clusters held and then released, and a ``MAX_AGE``
-                                   dip while the queue is full
+   ``test=queue``           1.5 s  the block filled behind ``out_ready`` held low with samples
+                                   paused, fresh clusters held and then released, a ``MAX_AGE``
+                                   dip while the queue is full, and clusters held at ``max_age``
+                                   and ``max_age`` + 1 at an even and an odd write period
    ``test=capacity``        0.6 s  the block filled behind ``out_ready`` held low with repeats of a
                                    cluster whose crystals are already read, offered three cycles
                                    apart and then back to back, and the number taken compared with
                                    the storage that the interface description gives
    ======================== ====== =================================================================
 
-All twelve runs take about 5 s together on this machine, after a build of about
-20 s. The workload run gives ``FIGURE latency_cycles`` (the largest over four
+All twelve runs take about 5.6 s together on this machine, and the sign-off
+command's bench check took 68 s with its build (times from
+``signoff run signoff/srp.toml --only design,bench,coverage,mutants``). The
+workload run gives ``FIGURE latency_cycles`` (the largest over four
 phases of the sample period, from the accepting edge to the edge after which
 ``out_valid`` rises) and ``FIGURE window_cycles`` (the largest spacing of
 consecutive event headers after the first ten events).
@@ -144,6 +161,15 @@ and the window register, and the number of places. The data words of the
 earlier clusters are judged by the model, which requires the flag on every word
 read after the dip.
 
+In the third part the samples run again until the depth is past ``max_age``,
+and are paused once at an even and once at an odd write period. At each, the
+block is filled twice behind a held output, with clusters at ``max_age`` and
+then at ``max_age`` + 1. Every cluster of the first fill must be read
+unflagged and every cluster of the second must be flagged, wherever it waited.
+An age that one place computes one period too high or too low shows at one
+parity of the write period only. A copy of the RTL whose queue head took bit 0
+of the write period as 1 failed this part.
+
 Storage behind a held output
 ============================
 
@@ -162,6 +188,129 @@ are registers that also count the headers and words still on their way.
 Clusters that arrive one at a time leave both at their smallest fill, 511
 words in the FIFO and seven headers, and the block takes exactly 548. Back to
 back it takes 550, with 512 words and eight headers.
+
+Stored-bit upsets
+=================
+
+Parity protects the bank words against upsets in the arrays, and no legal
+input makes a parity error, so the bench makes one in the SRAM model. The
+project's own model of ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and
+``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (``tb/models/``) has the kit's pin list
+and the kit's functional behaviour. A write (``MEN`` and ``WEN``) stores
+``DIN`` under the bit mask ``BM`` at the rising clock edge, and a read (``MEN``
+and ``REN``) puts the stored word on ``DOUT`` at the same edge. A write with
+``REN`` high returns the word written, ``DOUT`` holds between reads, and
+``BIST_EN`` selects the BIST pins. The delay pins are not modelled. Both
+sign-off configurations name it for their macros, so RTL and gate-level
+simulation use it. Before it replaced the kit's model, the two were run side
+by side for 400,000 random cycles at each size (BIST pins included) and gave
+the same words on both ports and in the array, and the twelve runs of the base
+gave the same logs with either model.
+
+The testbench asks for an upset with
+``srp_sram_upset::request(TEXT, ADDRESS, BIT)``. Every model instance whose
+hierarchical name contains ``TEXT`` then inverts that bit of the stored word
+and counts it in ``srp_sram_upset::applied``. The bench asks for ``bank[b]``,
+which names the macro of bank ``b`` in the RTL and in the netlists, and fails
+unless exactly one macro took the upset. The request goes through a package
+shared with the model rather than a plusarg because an upset matters only
+between the write of its word and the next one, so the bench must choose the
+cycle. The inverted bit stays until the block writes the word again, one pass
+of the banks later.
+
+The reference model is told of each upset and applies the specification's
+rule. A data word must be flagged when one of its samples was read from a word
+half (bits 13:0 with parity bit 28, or bits 27:14 with bit 29) that held an odd
+number of upsets from the cluster's acceptance to the word's output. It may be
+flagged only then, or when its job may have expired. A parity flag belongs to
+its own word, so an unflagged word may follow it, and only a flag that parity
+cannot explain counts as the job's sticky expiry.
+
+The edges run ends with these cases, with samples written every cycle and the
+output ready:
+
+.. table:: Upset cases
+
+   ====== ======= ======== ========= ================ ===================================
+   Bank   Column  Window   Samples   Upset sample     Bit
+   ====== ======= ======== ========= ================ ===================================
+   0      1       3 x 3    1         0                data, odd half
+   1      4       5 x 5    2         0                data, even half
+   2      7       3 x 3    4         0                parity, odd half (29)
+   3      2       5 x 5    8         0                data, even half
+   4      5       3 x 3    4         1                data, odd half
+   5      0       5 x 5    8         5                parity, even half (28)
+   6      3       3 x 3    3         2                data, odd half
+   7      6       5 x 5    6         4                data, even half
+   ====== ======= ======== ========= ================ ===================================
+
+Each cluster is centred on the upset crystal, 12 periods old, and is read by
+two events in turn. A 5 x 5 cluster of four samples then reads two upsets
+(bank 2 column 3 in sample 0, bank 4 column 4 in sample 3), each next to the
+unflagged other half of its word. Finally every case of the table is read
+again once its word has been written again, and must come out clean. Besides
+the model's judgement, the bench checks that exactly the word that carries the
+upset sample is flagged, the first or second word of a crystal as the sample
+number says, and that no other word of the cluster is. In banks 1 to 3 only
+sample 0 of a word of two to eight samples is upset, which is the case of the
+packer's flag mutant (see Mutants). A copy of the RTL whose packer dropped
+sample 0's flag in such a word failed the edges run.
+
+Derivative srp256
+=================
+
+The derivative runs the same bench with ``SRP_PERIODS`` at 256. Every base case
+then runs at the new widths, with ``MAX_AGE`` at 248 after reset, a limit of
+254 and a depth that stops at 255. Twelve runs are allowed, so the derivative
+gives up the third random seed for a run of its own, ``window``.
+
+.. table:: Bench runs of srp256
+
+   ======================== ====== =================================================================
+   Run                      Time   Content
+   ======================== ====== =================================================================
+   ``test=workload``        0.2 s  as the base, printing both figures
+   ``test=random seed=1``   0.6 s  as the base, with the old clusters 238 to 268 periods old
+   ``test=random seed=2``   0.6 s  as seed 1
+   ``test=overlap``         0.2 s  as the base
+   ``test=edges``           0.2 s  as the base, upsets included
+   ``test=ages``            0.3 s  as the base at ages 0, 1, 248, 249 and 255, usable ages 245,
+                                   242, 240 and 234, the second review's case a 148 periods old,
+                                   and a job held past 256 periods
+   ``test=window``          0.2 s  ages 1, 128, 200, ``max_age`` and ``max_age`` + 1 with
+                                   ``MAX_AGE`` at 240, the period wrap, and one tag at two sample
+                                   times 128 periods apart
+   ``test=reset_alone``     0.2 s  as the base
+   ``test=reset_sweep``     0.8 s  as the base
+   ``test=registers``       1.0 s  as the base, ``MAX_AGE`` values up to 255
+   ``test=queue``           1.3 s  as the base
+   ``test=capacity``        0.6 s  as the base
+   ======================== ====== =================================================================
+
+All twelve take about 6.2 s together, and the bench check took 83 s with its
+build (``signoff run signoff/srp256.toml --only design,bench,coverage,mutants``).
+The workload run gives ``latency_cycles`` 10 and ``window_cycles`` 27 as in the
+base.
+
+The window run closes finding D1 of the design review. With ``MAX_AGE``
+written to 240 and the depth at 255, it offers 3 x 3 clusters of one sample at
+ages 1, 128, 200, 240 and 241 in each phase of the period with samples written
+every cycle, and the model judges each. In each phase it also reads a 5 x 5
+window of four samples at age 128, a 3 x 3 window of eight samples at age 200
+and a 5 x 5 window of four samples at the oldest usable age (232), every word
+unflagged. A cluster for period 200 at age 200 must read its data and carry
+200, not 72, in both headers. With the samples paused the same ages give fixed
+outcomes: 1, 128, 200 and 240 are read and 241 is flagged, then with
+``MAX_AGE`` back at 248, age 248 is read and 249 flagged. The run also reads
+eight samples from period 253, whose range crosses the wrap of the 8-bit
+period number, and two clusters while the write period wraps from 255 to 0. A
+tag offered at two sample times 128 periods apart (ages 10 and 138) must open
+two events that each read their whole window, and a third cluster at the first
+time must hit its slot and read nothing, which a 7-bit compare of the times
+would get wrong. The bench checks the sample time of every cluster header of
+the run. Two copies of the RTL changed on purpose, one whose depth stopped at
+127 and one whose event header kept only 7 time bits, each failed the window
+and ages runs.
 
 Review cases
 ============
@@ -187,6 +336,9 @@ Review cases
    register writes and reads across one-domain resets     ``reset_sweep``  ``MAX_AGE`` read back after each reset and used by
                                                                            the core (cluster at age 16 with 12, 20 or 120)
    cluster two periods ahead of the write period          ``ages``         flagged in each phase, and with samples paused
+   srp256 ages 1, 128, 200, 240, 241, ``MAX_AGE`` 240     ``window``       each phase with samples every cycle, then paused;
+                                                                           both headers carry the 8-bit time (D1)
+   parity error on sample 0 alone                         ``edges``        exactly the word that carries it flagged
    hold, skew, clock-tree and floorplan findings          none             timing, skew and floorplan checks of the flow
    32 separate events about 20 periods old (case a)       ``ages``         later clusters flagged, no unflagged wrong sample
    job held past 128 periods                              ``ages``         words read after the hold flagged
@@ -198,10 +350,10 @@ Review cases
 Limits of the bench
 ===================
 
-The bench cannot inject a parity error, so the parity flag of a data word is
-never exercised. A job's expiry is sticky, so the flag of a data word's first
-sample is always followed by the flags of its later samples, and a block that
-dropped only that first flag would pass. The storage behind a held output is
+Upsets are made only in the bank arrays, where the parity is, and only in
+bits 29:0, since the specification does not say what a set bit 30 or 31 of a
+bank word does. No word half holds two upsets at once in the runs, and the
+FIFO's macros are never upset. The storage behind a held output is
 judged only as the lower bound that the interface description gives, with
 clusters that leave one word each, so a block that held more would pass. The
 places of the job path are not specified and are not counted. The 16-bit status
@@ -217,17 +369,30 @@ Mutants
 =======
 
 The sign-off command's mutation check draws 30 mutants over all modules and 20
-more in control logic. With the full-queue run, the register sweep and the
-capacity run, the bench catches 26 of the 30 (26 are needed) and 19 of the 20.
-The capacity run catches the mutant that adds a header in flight to the header
+more in control logic. At the base, with the full-queue run, the register
+sweep, the capacity run and the upsets of the edges run, the bench catches 27
+of the 30 (26 are needed, and one more is proved equivalent) and 19 of the 20.
+At ``srp256`` it catches 26 of the 30 (one proved equivalent, and one set aside
+by the check's rule for RAM pins) and 19 of the 20. Both figures come from
+``signoff run signoff/NAME.toml --only design,bench,coverage,mutants``, which
+also gives 100% of the lines (705) and 99.3% of the branches (300 of 302) at
+both levels. The capacity run catches the mutant that adds a header in flight to the header
 room sum in every cycle. It keeps one more place in reserve, which shows only
 when headers arrive from rest, so the round with clusters three cycles apart
 sees 547 clusters taken instead of at least 548, while back to back it still
 takes 550.
 
-Five mutants survive (four kinds, since a bank read register is drawn once in
-each draw). No port shows four of them, which the proofs in ``formal/`` show,
-and ``make formal`` runs all of them. Each proof also has a task that runs it
+The upsets of the edges run catch the mutant that drops the flag of a data
+word's first sample in a word of two or more samples (``srp_packer.sv`` line
+450), which no run could reach before, at both levels. The held ages of the
+queue run catch the mutant that takes bit 0 of the write period as 1 in the
+queue head's age (``srp_cluster_queue.sv`` line 74), which entered the draw
+with the configurable RTL.
+
+Four mutants survive at the base, each of its own kind. No port shows them,
+which the proofs in ``formal/`` show, and ``make formal`` runs all of them.
+The proofs were written for the base and were not run again for this change,
+and no proof covers the derivative. Each proof also has a task that runs it
 on a bad input from ``tests/cases/`` and must fail, and the target fails when a
 proof does not pass or a bad input is not caught.
 
@@ -241,7 +406,7 @@ proof does not pass or a bad input is not caught.
                                                                                                ``ring_out_valid``, ``ring_out_data`` and ``max_age`` exactly
                                                                                                as the frozen one, with ``test_mode`` held at either value.
    bank 6 read enable register never reset               ``bank_read_valid.sby``,              The bank's ``read_data`` is unchanged
-   (``srp_bank.sv`` line 24, control draw)               task ``mutant``                       (``formal/bank_unit.sv``). The extra macro read in the cycle
+   (``srp_bank.sv`` line 36, control draw)               task ``mutant``                       (``formal/bank_unit.sv``). The extra macro read in the cycle
                                                                                                after the reset moves only the macro output, and a capture
                                                                                                always follows a fresh read.
    row group bit inverted for group 3, lane 4            ``address_row_group.sby``,            The expander's mask lies in its rows and spans at most five
@@ -252,7 +417,7 @@ proof does not pass or a bad input is not caught.
                                                                                                (``lane_check``), so both are 0. All in
                                                                                                ``formal/window_rows.sv``.
    bank 3 capture valid never reset                      ``bank_capture.sby``, task            Banks and crossbar (``formal/read_unit.sv``) give the same
-   (``srp_bank.sv`` line 24, all draw)                   ``mutant``, with                      ``lane_valid`` and ``lane_sample``, and the same ``lane_flag``
+   (``srp_bank.sv`` line 36, all draw)                   ``mutant``, with                      ``lane_valid`` and ``lane_sample``, and the same ``lane_flag``
                                                          ``address_beat_lanes.sby`` and        while the lane is valid, when every beat reads the banks of its
                                                          ``packer_lanes.sby``                  lanes. ``beat_lanes_check`` (``formal/read_lanes.sv``) proves
                                                                                                that of the address generator, given the job rows above.
@@ -260,8 +425,6 @@ proof does not pass or a bad input is not caught.
                                                                                                data word takes a lane's flag and sample from the crossbar
                                                                                                only while the lane is valid. The lane buffer writes them
                                                                                                under the same enable.
-   data word flag of sample 0 dropped for two or more    none                                  Not proved, see below.
-   samples (``srp_packer.sv`` line 446)
    ===================================================== ===================================== ==============================================================
 
 The miters compare the frozen unit with a copy to which the run applies the
@@ -296,16 +459,12 @@ that model.
    ``packer_lanes``, ``bad_case``             ``formal_packer_stock_early.sv``: lane register counted while not valid  fails
    ========================================== ======================================================================== ======================
 
-The flag mutant is not proved. It changes a word only when sample 0 is flagged
-and no later sample of the word is. Expiry is sticky from beat to beat within a
-job, so that needs a parity error on sample 0 alone, and no legal input makes
-one: every word the block writes carries its parity, and only periods written
-since the core reset are read. A proof has to follow the beats of a group
-through the crossbar into the lane buffer and show that a word never takes
-samples of two groups, which needs the address generator, crossbar and packer
-in one model. The bench does not show it either, because every run sees
-exactly one flag per word, and the model already rejects a flag on a data word
-whose job cannot have expired.
+At ``srp256`` the same four survive, and a fifth: the write clock of bank 7's
+macro inverted (``srp_sram_2p1024x32.sv`` line 17). The macro then writes half
+a cycle early, with the address and data that their registers have held since
+the edge before, so it stores the same word, only sooner. A read of that word
+in the same cycle would see the difference, and the readable window never
+makes one, so we expect no port to show it. It is not proved.
 
 The reset runs place resets of each kind at 25 ns steps across a status read
 and make the first access right after each release, which is where the first,

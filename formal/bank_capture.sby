@@ -16,7 +16,7 @@ mutant: abc pdr
 bad_case: smtbmc yices
 
 [script]
-read_slang cells.v sram.v srp_sram_2p512x32.sv srp_clock_gate.sv srp_reset_sync.sv srp_bank.sv srp_crossbar.sv read_unit.sv --top read_unit
+read_slang cells.v sram.v srp_pkg.sv srp_sram_2p512x32.sv srp_clock_gate.sv srp_reset_sync.sv srp_bank.sv srp_crossbar.sv read_unit.sv --top read_unit
 hierarchy -top read_unit
 proc
 flatten
@@ -48,6 +48,7 @@ setundef -undriven -zero miter/w:in_scan_en
 [files]
 formal/cells.v
 formal/sram.v
+rtl/srp_pkg.sv
 rtl/srp_sram_2p512x32.sv
 rtl/srp_clock_gate.sv
 rtl/srp_reset_sync.sv

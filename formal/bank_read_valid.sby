@@ -12,7 +12,7 @@ multiclock on
 abc pdr
 
 [script]
-read_slang cells.v sram.v srp_sram_2p512x32.sv srp_clock_gate.sv srp_clock_mux.sv srp_reset_sync.sv srp_bank.sv bank_unit.sv --top bank_unit
+read_slang cells.v sram.v srp_pkg.sv srp_sram_2p512x32.sv srp_clock_gate.sv srp_clock_mux.sv srp_reset_sync.sv srp_bank.sv bank_unit.sv --top bank_unit
 hierarchy -top bank_unit
 proc
 flatten
@@ -37,6 +37,7 @@ setundef -undriven -anyseq miter/w:gold.u_bank.u_sram.u_macro.read_word
 [files]
 formal/cells.v
 formal/sram.v
+rtl/srp_pkg.sv
 rtl/srp_sram_2p512x32.sv
 rtl/srp_clock_gate.sv
 rtl/srp_clock_mux.sv

@@ -3,29 +3,29 @@
 module srp
   import srp_pkg::*;
 (
-  input  logic         clk_core,
-  input  logic         clk_ring,
-  input  logic         clk_scan,
-  input  logic         rst_core_n,
-  input  logic         rst_ring_n,
-  input  logic         test_mode,
-  input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  input  logic         smp_valid,
-  input  logic         smp_first,
-  input  logic [6:0]   smp_time,
-  input  logic [223:0] smp_data,
-  input  logic         clu_valid,
-  input  logic [25:0]  clu_data,
-  input  logic         out_ready,
-  input  logic         ring_in_valid,
-  input  logic [7:0]   ring_in_data,
-  output logic         clu_ready,
-  output logic         out_valid,
-  output logic [63:0]  out_data,
-  output logic         ring_out_valid,
-  output logic [7:0]   ring_out_data,
-  output logic [7:0]   scan_out
+  input  logic                    clk_core,
+  input  logic                    clk_ring,
+  input  logic                    clk_scan,
+  input  logic                    rst_core_n,
+  input  logic                    rst_ring_n,
+  input  logic                    test_mode,
+  input  logic                    scan_en,
+  input  logic [7:0]              scan_in,
+  input  logic                    smp_valid,
+  input  logic                    smp_first,
+  input  logic [TIME_BITS-1:0]    smp_time,
+  input  logic [223:0]            smp_data,
+  input  logic                    clu_valid,
+  input  logic [CLUSTER_BITS-1:0] clu_data,
+  input  logic                    out_ready,
+  input  logic                    ring_in_valid,
+  input  logic [7:0]              ring_in_data,
+  output logic                    clu_ready,
+  output logic                    out_valid,
+  output logic [63:0]             out_data,
+  output logic                    ring_out_valid,
+  output logic [7:0]              ring_out_data,
+  output logic [7:0]              scan_out
 );
 
   // clocks and resets
@@ -35,67 +35,67 @@ module srp
   logic         rst_ring_node_n;
 
   // samples and banks
-  logic         write_enable;
-  logic [8:0]   write_address;
-  logic [255:0] write_data;
-  logic [6:0]   write_period;
-  logic [6:0]   depth;
-  logic [255:0] bank_read_data;
+  logic                         write_enable;
+  logic [BANK_ADDRESS_BITS-1:0] write_address;
+  logic [255:0]                 write_data;
+  logic [TIME_BITS-1:0]         write_period;
+  logic [TIME_BITS-1:0]         depth;
+  logic [255:0]                 bank_read_data;
 
   // control
-  logic [6:0]   max_age;
-  logic         head_ready;
-  logic         head_valid;
-  logic [25:0]  head_data;
-  logic         head_expired;
-  logic         accepted;
-  logic         next_ready;
-  logic         window_valid;
-  logic [25:0]  window_cluster;
-  logic [63:0]  window_mask;
-  logic [2:0]   window_row_first;
-  logic [2:0]   window_row_last;
-  logic [2:0]   window_column_first;
-  logic [2:0]   window_column_last;
-  logic         window_flagged;
-  logic         header_room;
-  logic         job_room;
-  logic         header_valid;
-  logic         header_event;
-  logic [25:0]  header_cluster;
-  logic         header_flagged;
-  logic [63:0]  header_selected;
-  logic         job_valid;
-  logic [63:0]  job_selected;
-  logic [6:0]   job_time;
-  logic [2:0]   job_samples_minus_one;
-  logic [2:0]   job_row_first;
-  logic [2:0]   job_row_last;
-  logic [2:0]   job_column_first;
-  logic [2:0]   job_column_last;
-  logic         flagged_pulse;
-  logic         eviction_pulse;
+  logic [TIME_BITS-1:0]    max_age;
+  logic                    head_ready;
+  logic                    head_valid;
+  logic [CLUSTER_BITS-1:0] head_data;
+  logic                    head_expired;
+  logic                    accepted;
+  logic                    next_ready;
+  logic                    window_valid;
+  logic [CLUSTER_BITS-1:0] window_cluster;
+  logic [63:0]             window_mask;
+  logic [2:0]              window_row_first;
+  logic [2:0]              window_row_last;
+  logic [2:0]              window_column_first;
+  logic [2:0]              window_column_last;
+  logic                    window_flagged;
+  logic                    header_room;
+  logic                    job_room;
+  logic                    header_valid;
+  logic                    header_event;
+  logic [CLUSTER_BITS-1:0] header_cluster;
+  logic                    header_flagged;
+  logic [63:0]             header_selected;
+  logic                    job_valid;
+  logic [63:0]             job_selected;
+  logic [TIME_BITS-1:0]    job_time;
+  logic [2:0]              job_samples_minus_one;
+  logic [2:0]              job_row_first;
+  logic [2:0]              job_row_last;
+  logic [2:0]              job_column_first;
+  logic [2:0]              job_column_last;
+  logic                    flagged_pulse;
+  logic                    eviction_pulse;
 
   // reads
-  logic [7:0]   read_enable;
-  logic [8:0]   read_address;
-  logic         beat_valid;
-  logic [7:0]   beat_lanes;
-  logic [2:0]   beat_row_first;
-  logic         beat_flag;
-  logic         group_valid;
-  logic [7:0]   group_lanes;
-  logic [2:0]   group_row_first;
-  logic [1:0]   group_word_column;
-  logic [2:0]   group_samples_minus_one;
-  logic         group_last;
-  logic [7:0]   lane_valid;
-  logic [111:0] lane_sample;
-  logic [7:0]   lane_flag;
-  logic         lane_pop_valid;
-  logic [2:0]   lane_pop_lane;
-  logic [2:0]   lane_pop_count;
-  logic         group_done;
+  logic [7:0]                   read_enable;
+  logic [BANK_ADDRESS_BITS-1:0] read_address;
+  logic                         beat_valid;
+  logic [7:0]                   beat_lanes;
+  logic [2:0]                   beat_row_first;
+  logic                         beat_flag;
+  logic                         group_valid;
+  logic [7:0]                   group_lanes;
+  logic [2:0]                   group_row_first;
+  logic [1:0]                   group_word_column;
+  logic [2:0]                   group_samples_minus_one;
+  logic                         group_last;
+  logic [7:0]                   lane_valid;
+  logic [111:0]                 lane_sample;
+  logic [7:0]                   lane_flag;
+  logic                         lane_pop_valid;
+  logic [2:0]                   lane_pop_lane;
+  logic [2:0]                   lane_pop_count;
+  logic                         group_done;
 
   // output
   logic         fifo_room;

@@ -7,48 +7,48 @@
 module srp_address_gen
   import srp_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        job_valid,
-  input  logic [63:0] job_selected,
-  input  logic [6:0]  job_time,
-  input  logic [2:0]  job_samples_minus_one,
-  input  logic [2:0]  job_row_first,
-  input  logic [2:0]  job_row_last,
-  input  logic [2:0]  job_column_first,
-  input  logic [2:0]  job_column_last,
-  input  logic [6:0]  write_period,
-  input  logic [6:0]  max_age,
-  input  logic        lane_pop_valid,
-  input  logic [2:0]  lane_pop_lane,
-  input  logic [2:0]  lane_pop_count,
-  input  logic        group_done,
-  output logic        job_room,
-  output logic [7:0]  read_enable,
-  output logic [8:0]  read_address,
-  output logic        beat_valid,
-  output logic [7:0]  beat_lanes,
-  output logic [2:0]  beat_row_first,
-  output logic        beat_flag,
-  output logic        group_valid,
-  output logic [7:0]  group_lanes,
-  output logic [2:0]  group_row_first,
-  output logic [1:0]  group_word_column,
-  output logic [2:0]  group_samples_minus_one,
-  output logic        group_last
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         job_valid,
+  input  logic [63:0]                  job_selected,
+  input  logic [TIME_BITS-1:0]         job_time,
+  input  logic [2:0]                   job_samples_minus_one,
+  input  logic [2:0]                   job_row_first,
+  input  logic [2:0]                   job_row_last,
+  input  logic [2:0]                   job_column_first,
+  input  logic [2:0]                   job_column_last,
+  input  logic [TIME_BITS-1:0]         write_period,
+  input  logic [TIME_BITS-1:0]         max_age,
+  input  logic                         lane_pop_valid,
+  input  logic [2:0]                   lane_pop_lane,
+  input  logic [2:0]                   lane_pop_count,
+  input  logic                         group_done,
+  output logic                         job_room,
+  output logic [7:0]                   read_enable,
+  output logic [BANK_ADDRESS_BITS-1:0] read_address,
+  output logic                         beat_valid,
+  output logic [7:0]                   beat_lanes,
+  output logic [2:0]                   beat_row_first,
+  output logic                         beat_flag,
+  output logic                         group_valid,
+  output logic [7:0]                   group_lanes,
+  output logic [2:0]                   group_row_first,
+  output logic [1:0]                   group_word_column,
+  output logic [2:0]                   group_samples_minus_one,
+  output logic                         group_last
 );
 
   localparam int JOB_QUEUE_DEPTH = 4;
   localparam int GROUPS = 6;
 
   typedef struct packed {
-    logic [8*GROUPS-1:0] lanes;
-    logic [6:0]          time_first;
-    logic [2:0]          samples_minus_one;
-    logic [2:0]          row_first;
-    logic [2:0]          row_last;
-    logic [1:0]          word_first;
+    logic [8*GROUPS-1:0]  lanes;
+    logic [TIME_BITS-1:0] time_first;
+    logic [2:0]           samples_minus_one;
+    logic [2:0]           row_first;
+    logic [2:0]           row_last;
+    logic [1:0]           word_first;
   } job_entry_t;
 
   job_entry_t          incoming;
@@ -351,7 +351,7 @@ module srp_address_gen
       beat_row_first <= '0;
       beat_flag <= 1'b0;
     end else begin
-      read_address <= {running.time_first + 7'(sample), current_word};
+      read_address <= {running.time_first + TIME_BITS'(sample), current_word};
       beat_lanes <= current_lanes;
       beat_row_first <= current_row;
       beat_flag <= running_expired | running_stale;

@@ -1,24 +1,36 @@
 // Bank SRAM with its read address and capture registers
 
-module srp_bank (
-  input  logic        clk,
-  input  logic        clk_macro,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        write_enable,
-  input  logic [8:0]  write_address,
-  input  logic [31:0] write_data,
-  input  logic        read_enable,
-  input  logic [8:0]  read_address,
-  output logic [31:0] read_data
+// Synthesis preprocesses every file on its own, so the package's default is repeated here.
+`ifndef SRP_PERIODS
+`define SRP_PERIODS 128
+`endif
+
+// SRAM wrapper by number of sample periods
+`define SRP_BANK_SRAM_128 srp_sram_2p512x32
+`define SRP_BANK_SRAM_256 srp_sram_2p1024x32
+`define SRP_BANK_SRAM(periods) `SRP_BANK_SRAM_``periods
+
+module srp_bank
+  import srp_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         clk_macro,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         write_enable,
+  input  logic [BANK_ADDRESS_BITS-1:0] write_address,
+  input  logic [31:0]                  write_data,
+  input  logic                         read_enable,
+  input  logic [BANK_ADDRESS_BITS-1:0] read_address,
+  output logic [31:0]                  read_data
 );
 
-  logic        read_valid;
-  logic [8:0]  read_address_register;
-  logic        macro_read;
-  logic [31:0] macro_data;
-  logic        address_clock;
-  logic        capture_clock;
+  logic                         read_valid;
+  logic [BANK_ADDRESS_BITS-1:0] read_address_register;
+  logic                         macro_read;
+  logic [31:0]                  macro_data;
+  logic                         address_clock;
+  logic                         capture_clock;
 
   // read address register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,7 +55,9 @@ module srp_bank (
   end
 
   // macro
-  srp_sram_2p512x32 u_sram (
+  // The wrapper is chosen by the preprocessor and not by a generate block, because a generate scope
+  // would rename the macro instance and its nets in the netlist of every level.
+  `SRP_BANK_SRAM(`SRP_PERIODS) u_sram (
     .a_clk    (clk_macro),
     .a_write  (write_enable),
     .a_address(write_address),

@@ -7,19 +7,19 @@
 module srp_cluster_queue
   import srp_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        clu_valid,
-  input  logic [25:0] clu_data,
-  input  logic [6:0]  write_period,
-  input  logic [6:0]  max_age,
-  input  logic        head_ready,
-  output logic        clu_ready,
-  output logic        head_valid,
-  output logic [25:0] head_data,
-  output logic        head_expired,
-  output logic        accepted
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    clu_valid,
+  input  logic [CLUSTER_BITS-1:0] clu_data,
+  input  logic [TIME_BITS-1:0]    write_period,
+  input  logic [TIME_BITS-1:0]    max_age,
+  input  logic                    head_ready,
+  output logic                    clu_ready,
+  output logic                    head_valid,
+  output logic [CLUSTER_BITS-1:0] head_data,
+  output logic                    head_expired,
+  output logic                    accepted
 );
 
   // port register, queue entries and head
@@ -28,7 +28,7 @@ module srp_cluster_queue
   localparam int COUNT_BITS = 7;
 
   logic                    port_valid;
-  logic [25:0]             port_data;
+  logic [CLUSTER_BITS-1:0] port_data;
   logic                    port_expired;
   logic                    port_stale;
   logic                    port_expired_now;
@@ -37,7 +37,7 @@ module srp_cluster_queue
   logic                    port_to_storage;
   logic                    port_advance;
 
-  logic [25:0]             storage_data [QUEUE_DEPTH];
+  logic [CLUSTER_BITS-1:0] storage_data [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]  storage_expired;
   logic [QUEUE_DEPTH-1:0]  storage_stale;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -47,14 +47,14 @@ module srp_cluster_queue
   logic                    storage_full;
   logic                    storage_read;
   logic                    storage_write;
-  logic [25:0]             storage_head_data;
+  logic [CLUSTER_BITS-1:0] storage_head_data;
   logic                    storage_head_expired;
 
   logic                    head_free;
   logic                    head_load;
   logic                    head_pop;
   logic                    head_stale;
-  logic [25:0]             head_next_data;
+  logic [CLUSTER_BITS-1:0] head_next_data;
   logic                    head_next_expired;
   logic                    head_clock;
 
@@ -64,14 +64,14 @@ module srp_cluster_queue
   logic                    room_without_load;
 
   // age checks
-  logic [6:0] port_age;
-  logic [6:0] head_age;
+  logic [TIME_BITS-1:0] port_age;
+  logic [TIME_BITS-1:0] head_age;
 
-  assign port_age = write_period - port_data[6:0];
+  assign port_age = write_period - port_data[TIME_BITS-1:0];
   assign port_stale = port_age > max_age;
   assign port_expired_now = port_expired | port_stale;
 
-  assign head_age = write_period - head_data[6:0];
+  assign head_age = write_period - head_data[TIME_BITS-1:0];
   assign head_stale = head_age > max_age;
 
   // queue state
@@ -114,13 +114,13 @@ module srp_cluster_queue
 
   // queue entries
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    logic        write_here;
-    logic        entry_clock;
-    logic [25:0] entry_data;
-    logic [6:0]  entry_age;
+    logic                    write_here;
+    logic                    entry_clock;
+    logic [CLUSTER_BITS-1:0] entry_data;
+    logic [TIME_BITS-1:0]    entry_age;
 
     assign write_here = storage_write & (write_pointer == POINTER_BITS'(entry));
-    assign entry_age = write_period - entry_data[6:0];
+    assign entry_age = write_period - entry_data[TIME_BITS-1:0];
     assign storage_stale[entry] = entry_age > max_age;
     assign storage_data[entry] = entry_data;
 

@@ -7,37 +7,37 @@
 module srp_coverage
   import srp_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        window_valid,
-  input  logic [25:0] window_cluster,
-  input  logic [63:0] window_mask,
-  input  logic [2:0]  window_row_first,
-  input  logic [2:0]  window_row_last,
-  input  logic [2:0]  window_column_first,
-  input  logic [2:0]  window_column_last,
-  input  logic        window_flagged,
-  input  logic [6:0]  write_period,
-  input  logic [6:0]  max_age,
-  input  logic        header_room,
-  input  logic        job_room,
-  output logic        next_ready,
-  output logic        header_valid,
-  output logic        header_event,
-  output logic [25:0] header_cluster,
-  output logic        header_flagged,
-  output logic [63:0] header_selected,
-  output logic        job_valid,
-  output logic [63:0] job_selected,
-  output logic [6:0]  job_time,
-  output logic [2:0]  job_samples_minus_one,
-  output logic [2:0]  job_row_first,
-  output logic [2:0]  job_row_last,
-  output logic [2:0]  job_column_first,
-  output logic [2:0]  job_column_last,
-  output logic        flagged_pulse,
-  output logic        eviction_pulse
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    window_valid,
+  input  logic [CLUSTER_BITS-1:0] window_cluster,
+  input  logic [63:0]             window_mask,
+  input  logic [2:0]              window_row_first,
+  input  logic [2:0]              window_row_last,
+  input  logic [2:0]              window_column_first,
+  input  logic [2:0]              window_column_last,
+  input  logic                    window_flagged,
+  input  logic [TIME_BITS-1:0]    write_period,
+  input  logic [TIME_BITS-1:0]    max_age,
+  input  logic                    header_room,
+  input  logic                    job_room,
+  output logic                    next_ready,
+  output logic                    header_valid,
+  output logic                    header_event,
+  output logic [CLUSTER_BITS-1:0] header_cluster,
+  output logic                    header_flagged,
+  output logic [63:0]             header_selected,
+  output logic                    job_valid,
+  output logic [63:0]             job_selected,
+  output logic [TIME_BITS-1:0]    job_time,
+  output logic [2:0]              job_samples_minus_one,
+  output logic [2:0]              job_row_first,
+  output logic [2:0]              job_row_last,
+  output logic [2:0]              job_column_first,
+  output logic [2:0]              job_column_last,
+  output logic                    flagged_pulse,
+  output logic                    eviction_pulse
 );
 
   localparam int SLOTS = EVENTS_IN_FLIGHT;
@@ -49,15 +49,15 @@ module srp_coverage
   logic [3:0]       samples;
   logic [7:0]       at_most_last;
 
-  logic [SLOTS-1:0] slot_valid;
-  logic [8:0]       slot_tag [SLOTS];
-  logic [6:0]       slot_time [SLOTS];
-  logic [SLOTS-1:0] slot_stale;
-  logic [SLOTS-1:0] hit;
-  logic [SLOTS-1:0] raised_any;
-  logic [63:0]      raised [SLOTS];
-  logic             any_hit;
-  logic             any_hit_raised;
+  logic [SLOTS-1:0]     slot_valid;
+  logic [8:0]           slot_tag [SLOTS];
+  logic [TIME_BITS-1:0] slot_time [SLOTS];
+  logic [SLOTS-1:0]     slot_stale;
+  logic [SLOTS-1:0]     hit;
+  logic [SLOTS-1:0]     raised_any;
+  logic [63:0]          raised [SLOTS];
+  logic                 any_hit;
+  logic                 any_hit_raised;
 
   logic [SLOTS-1:0] free;
   logic [SLOTS-1:0] first_free;
@@ -92,13 +92,13 @@ module srp_coverage
 
   // slots
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic [3:0]  count [64];
-    logic [3:0]  count_next [64];
-    logic [6:0]  age;
-    logic [8:0]  tag;
-    logic [6:0]  time_first;
-    logic        identity_clock;
-    logic        count_clock;
+    logic [3:0]           count [64];
+    logic [3:0]           count_next [64];
+    logic [TIME_BITS-1:0] age;
+    logic [8:0]           tag;
+    logic [TIME_BITS-1:0] time_first;
+    logic                 identity_clock;
+    logic                 count_clock;
 
     // lookup
     assign hit[slot] = slot_valid[slot] & (slot_tag[slot] == cluster.tag) & (slot_time[slot] == cluster.time_first);

@@ -14,7 +14,7 @@ module srp_packer
   input  logic         scan_en,
   input  logic         header_valid,
   input  logic         header_event,
-  input  logic [25:0]  header_cluster,
+  input  cluster_t     header_cluster,
   input  logic         header_flagged,
   input  logic [63:0]  header_selected,
   input  logic         group_valid,
@@ -37,8 +37,12 @@ module srp_packer
 );
 
   localparam int HEADER_DEPTH = 8;
-  localparam int HEADER_BITS = 36;
+  localparam int HEADER_BITS = CLUSTER_BITS + 10;
   localparam int GROUP_BITS = 17;
+
+  // spare zeros at the bottom of the event and cluster headers
+  localparam int EVENT_SPARE_BITS = 64 - 2 - TAG_BITS - TIME_BITS;
+  localparam int CLUSTER_SPARE_BITS = EVENT_SPARE_BITS - 19;
 
   // the lane buffer is read as rows of four entries, so its depth is a multiple of four up to 16
   localparam int LANE_ROWS = LANE_DEPTH / 4;
@@ -135,7 +139,7 @@ module srp_packer
   assign selected_count = g_count_level[5].sum[0];
 
   // more than four samples take two words per crystal
-  assign two_words = header_cluster[16];
+  assign two_words = header_cluster.samples_minus_one[2];
   assign word_count = two_words ? {selected_count, 1'b0} : {1'b0, selected_count};
 
   // header input register
@@ -452,11 +456,11 @@ module srp_packer
     if (in_data) begin
       word = {1'b0, flag, crystal, samples};
     end else if (send_event) begin
-      word = {WORD_EVENT_HEADER, head_cluster.tag, head_cluster.time_first, 46'd0};
+      word = {WORD_EVENT_HEADER, head_cluster.tag, head_cluster.time_first, EVENT_SPARE_BITS'(0)};
     end else begin
       word = {WORD_CLUSTER_HEADER, head_cluster.tag, head_cluster.time_first, head_flagged,
               head_cluster.window_5x5, head_cluster.row, head_cluster.column,
-              head_cluster.samples_minus_one, head_count, 27'd0};
+              head_cluster.samples_minus_one, head_count, CLUSTER_SPARE_BITS'(0)};
     end
   end
 

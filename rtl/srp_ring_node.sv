@@ -7,22 +7,22 @@
 module srp_ring_node
   import srp_pkg::*;
 (
-  input  logic       clk_core,
-  input  logic       rst_core_n,
-  input  logic       clk_ring,
-  input  logic       rst_ring_n,
-  input  logic       rst_core_raw_n,
-  input  logic       rst_ring_raw_n,
-  input  logic       scan_en,
-  input  logic       ring_in_valid,
-  input  logic [7:0] ring_in_data,
-  input  logic       count_cluster,
-  input  logic       count_word,
-  input  logic       count_flagged,
-  input  logic       count_eviction,
-  output logic       ring_out_valid,
-  output logic [7:0] ring_out_data,
-  output logic [6:0] max_age
+  input  logic                 clk_core,
+  input  logic                 rst_core_n,
+  input  logic                 clk_ring,
+  input  logic                 rst_ring_n,
+  input  logic                 rst_core_raw_n,
+  input  logic                 rst_ring_raw_n,
+  input  logic                 scan_en,
+  input  logic                 ring_in_valid,
+  input  logic [7:0]           ring_in_data,
+  input  logic                 count_cluster,
+  input  logic                 count_word,
+  input  logic                 count_flagged,
+  input  logic                 count_eviction,
+  output logic                 ring_out_valid,
+  output logic [7:0]           ring_out_data,
+  output logic [TIME_BITS-1:0] max_age
 );
 
   localparam logic [2:0] BEYOND_FRAME = 3'd6;
@@ -53,16 +53,16 @@ module srp_ring_node
   logic        max_age_request_taken;
 
   // ring side
-  logic        core_running;
-  logic        status_requested;
-  logic        status_ack;
-  logic        status_capture;
-  logic [63:0] status;
-  logic        status_clock;
-  logic [6:0]  max_age_register;
-  logic        max_age_request;
-  logic [31:0] scratch;
-  logic        scratch_clock;
+  logic                 core_running;
+  logic                 status_requested;
+  logic                 status_ack;
+  logic                 status_capture;
+  logic [63:0]          status;
+  logic                 status_clock;
+  logic [TIME_BITS-1:0] max_age_register;
+  logic                 max_age_request;
+  logic [31:0]          scratch;
+  logic                 scratch_clock;
 
   // frames
   logic        previous_valid;
@@ -271,7 +271,7 @@ module srp_ring_node
       max_age_register <= MAX_AGE_RESET;
       max_age_request <= 1'b0;
     end else if (write & (address == ADDRESS_MAX_AGE)) begin
-      max_age_register <= (write_value > {25'd0, MAX_AGE_LIMIT}) ? MAX_AGE_LIMIT : write_value[6:0];
+      max_age_register <= (write_value > 32'(MAX_AGE_LIMIT)) ? MAX_AGE_LIMIT : write_value[TIME_BITS-1:0];
       max_age_request <= ~max_age_request;
     end
   end
@@ -295,7 +295,7 @@ module srp_ring_node
   always_comb begin
     case (address)
       ADDRESS_ID:        read_value = BLOCK_ID;
-      ADDRESS_MAX_AGE:   read_value = {25'd0, max_age_register};
+      ADDRESS_MAX_AGE:   read_value = 32'(max_age_register);
       ADDRESS_SCRATCH:   read_value = scratch;
       ADDRESS_CLUSTERS:  read_value = {16'd0, status[63:48]};
       ADDRESS_WORDS:     read_value = {16'd0, status[47:32]};

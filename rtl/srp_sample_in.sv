@@ -2,32 +2,34 @@
 // opened, and written with parity to word {period, beat} of every bank. The write period and the
 // depth of complete, consecutive periods are kept here for the window checks of the control side.
 
-module srp_sample_in (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
-  input  logic         smp_valid,
-  input  logic         smp_first,
-  input  logic [6:0]   smp_time,
-  input  logic [223:0] smp_data,
-  output logic         write_enable,
-  output logic [8:0]   write_address,
-  output logic [255:0] write_data,
-  output logic [6:0]   write_period,
-  output logic [6:0]   depth
+module srp_sample_in
+  import srp_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         smp_valid,
+  input  logic                         smp_first,
+  input  logic [TIME_BITS-1:0]         smp_time,
+  input  logic [223:0]                 smp_data,
+  output logic                         write_enable,
+  output logic [BANK_ADDRESS_BITS-1:0] write_address,
+  output logic [255:0]                 write_data,
+  output logic [TIME_BITS-1:0]         write_period,
+  output logic [TIME_BITS-1:0]         depth
 );
 
-  logic         port_valid;
-  logic         port_first;
-  logic [6:0]   port_time;
-  logic [223:0] port_data;
+  logic                 port_valid;
+  logic                 port_first;
+  logic [TIME_BITS-1:0] port_time;
+  logic [223:0]         port_data;
 
-  logic         period_open;
-  logic [1:0]   beat;
-  logic         period_complete;
-  logic         start;
-  logic         accept;
-  logic         consecutive;
+  logic                 period_open;
+  logic [1:0]           beat;
+  logic                 period_complete;
+  logic                 start;
+  logic                 accept;
+  logic                 consecutive;
 
   // port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -47,15 +49,15 @@ module srp_sample_in (
   // beat acceptance
   assign start = port_valid & port_first;
   assign accept = start | (port_valid & period_open);
-  assign consecutive = port_time == write_period + 7'd1;
+  assign consecutive = port_time == write_period + TIME_BITS'(1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       period_open <= 1'b0;
       beat <= 2'd0;
       period_complete <= 1'b0;
-      write_period <= 7'd0;
-      depth <= 7'd0;
+      write_period <= '0;
+      depth <= '0;
     end else begin
       if (start) begin
         period_open <= 1'b1;
@@ -70,9 +72,9 @@ module srp_sample_in (
 
       if (start) begin
         if (period_complete & consecutive) begin
-          depth <= depth + {6'd0, depth != 7'd127};
+          depth <= depth + TIME_BITS'(depth != DEPTH_LIMIT);
         end else begin
-          depth <= 7'd0;
+          depth <= '0;
         end
       end
     end

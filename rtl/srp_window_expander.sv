@@ -6,47 +6,47 @@
 module srp_window_expander
   import srp_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        head_valid,
-  input  logic [25:0] head_data,
-  input  logic        head_expired,
-  input  logic [6:0]  write_period,
-  input  logic [6:0]  depth,
-  input  logic [6:0]  max_age,
-  input  logic        next_ready,
-  output logic        head_ready,
-  output logic        window_valid,
-  output logic [25:0] window_cluster,
-  output logic [63:0] window_mask,
-  output logic [2:0]  window_row_first,
-  output logic [2:0]  window_row_last,
-  output logic [2:0]  window_column_first,
-  output logic [2:0]  window_column_last,
-  output logic        window_flagged
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    head_valid,
+  input  logic [CLUSTER_BITS-1:0] head_data,
+  input  logic                    head_expired,
+  input  logic [TIME_BITS-1:0]    write_period,
+  input  logic [TIME_BITS-1:0]    depth,
+  input  logic [TIME_BITS-1:0]    max_age,
+  input  logic                    next_ready,
+  output logic                    head_ready,
+  output logic                    window_valid,
+  output logic [CLUSTER_BITS-1:0] window_cluster,
+  output logic [63:0]             window_mask,
+  output logic [2:0]              window_row_first,
+  output logic [2:0]              window_row_last,
+  output logic [2:0]              window_column_first,
+  output logic [2:0]              window_column_last,
+  output logic                    window_flagged
 );
 
-  cluster_t   cluster;
-  logic       take;
-  logic [3:0] half_width;
-  logic [3:0] row_low;
-  logic [3:0] row_high;
-  logic [3:0] column_low;
-  logic [3:0] column_high;
-  logic [2:0] row_first;
-  logic [2:0] row_last;
-  logic [2:0] column_first;
-  logic [2:0] column_last;
-  logic [7:0] row_inside;
-  logic [7:0] column_inside;
-  logic [63:0] mask;
-  logic [6:0] age;
-  logic       flagged;
-  cluster_t   waiting;
-  logic [6:0] waiting_age;
-  logic       waiting_stale;
-  logic       payload_clock;
+  cluster_t             cluster;
+  logic                 take;
+  logic [3:0]           half_width;
+  logic [3:0]           row_low;
+  logic [3:0]           row_high;
+  logic [3:0]           column_low;
+  logic [3:0]           column_high;
+  logic [2:0]           row_first;
+  logic [2:0]           row_last;
+  logic [2:0]           column_first;
+  logic [2:0]           column_last;
+  logic [7:0]           row_inside;
+  logic [7:0]           column_inside;
+  logic [63:0]          mask;
+  logic [TIME_BITS-1:0] age;
+  logic                 flagged;
+  cluster_t             waiting;
+  logic [TIME_BITS-1:0] waiting_age;
+  logic                 waiting_stale;
+  logic                 payload_clock;
 
   assign cluster = cluster_t'(head_data);
 
@@ -93,7 +93,7 @@ module srp_window_expander
     if (age > depth) begin
       flagged = 1'b1;
     end
-    if (age <= {4'd0, cluster.samples_minus_one}) begin
+    if (age <= TIME_BITS'(cluster.samples_minus_one)) begin
       flagged = 1'b1;
     end
   end
@@ -133,8 +133,8 @@ module srp_window_expander
   end
 
   // expiry while held
-  // A held cluster's age can pass 127 and wrap to a small value before the coverage stage takes it, so
-  // the flag is kept sticky like the queue's expired bits.
+  // A held cluster's age can pass PERIODS - 1 and wrap to a small value before the coverage stage
+  // takes it, so the flag is kept sticky like the queue's expired bits.
   assign waiting = cluster_t'(window_cluster);
   assign waiting_age = write_period - waiting.time_first;
   assign waiting_stale = waiting_age > max_age;
