@@ -5,20 +5,31 @@ NUM_CORES := 8
 FLOW_VARIANT ?= base
 PYTHON ?= python3
 
-WORK_HOME := $(CURDIR)/build/flow
+# Level: srp (the base) or srp256, each with its design file, macros, outline
+# and build folder (flow/levels)
+LEVEL ?= srp
+ifeq ($(wildcard flow/levels/$(LEVEL).mk),)
+$(error LEVEL=$(LEVEL) has no settings in flow/levels)
+endif
+include flow/levels/$(LEVEL).mk
+include flow/levels/$(LEVEL)_clock.mk
+
+WORK_HOME := $(CURDIR)/$(SRP_BUILD)/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/srp/$(FLOW_VARIANT)
 REPORTS := $(WORK_HOME)/reports/ihp-sg13g2/srp/$(FLOW_VARIANT)
 LOGS := $(WORK_HOME)/logs/ihp-sg13g2/srp/$(FLOW_VARIANT)
 STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SRP_DESIGN_FILE)"))["files"]))')
+RTL_DEFINES ?= $(shell $(PYTHON) -c 'import json; print(" ".join("-D %s=%s" % item for item in json.load(open("$(SRP_DESIGN_FILE)")).get("defines", {}).items()))')
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
-  NUM_CORES=$(NUM_CORES) SRP_VERILOG_FILES="$(abspath $(RTL_FILES))"
+  NUM_CORES=$(NUM_CORES) SRP_LEVEL=$(LEVEL) SRP_VERILOG_FILES="$(abspath $(RTL_FILES))" \
+  SRP_VERILOG_DEFINES="$(RTL_DEFINES)"
 OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan global_place place place_repair report-place picture ci-place check-place check-cases early clean cts route finish FORCE
+.PHONY: all synth floorplan outline global_place place place_repair report-place picture ci-place check-place check-cases early clean cts route finish FORCE
 all: place
 
 # Content stamps: each holds the checksums of a stage's inputs and is
@@ -30,7 +41,7 @@ define content_sum
 	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; echo "$(@F): inputs changed"; fi
 endef
 
-SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/synth.mk constraints/srp_flow.sdc
+SYNTH_INPUTS = $(RTL_FILES) $(SRP_DESIGN_FILE) flow/levels/$(LEVEL).mk flow/config.mk flow/synth.mk constraints/srp_flow.sdc
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/tracks.tcl flow/route_layers.tcl \
   flow/macros.tcl flow/rows.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/pins.tcl flow/place_connect.tcl
@@ -54,6 +65,14 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum | $(RESULTS)/1_synth.odb
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 
+# Starting utilization of the floorplan, and the outline that gives 52% at
+# an aspect of 1.3 from the level's synthesis, to freeze in flow/levels
+outline: $(RESULTS)/2_floorplan.odb
+	@mkdir -p $(REPORTS)
+	UTIL_SYNTH=$(RESULTS)/1_2_yosys.v UTIL_LAYOUT=$< UTIL_LEFS="$(CHECK_LEFS)" UTIL_LIBS="$(CHECK_SLOW_LIBS)" \
+	  UTIL_TOP=srp UTIL_TARGET_PCT=52 UTIL_TOLERANCE_PCT=0.5 UTIL_ASPECT=1.3 UTIL_REPORT=$(REPORTS)/outline.rpt \
+	  $(CHECK) scripts/util_report.tcl
+
 # Global placement, with scan stitching and pins
 global_place: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sum | $(RESULTS)/2_floorplan.odb
@@ -71,7 +90,7 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
 	$(ORFS) do-3_6_place_repair_timing
 
 # Clock tree, routing and finishing, each from the stage before
-CTS_INPUTS = flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_procs.tcl flow/reset_tree.tcl flow/scan_restitch.tcl constraints/srp_flow.sdc
+CTS_INPUTS = flow/cts.mk flow/levels/$(LEVEL)_clock.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_procs.tcl flow/reset_tree.tcl flow/scan_restitch.tcl constraints/srp_flow.sdc
 ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 	$(call content_sum,$< $(CTS_INPUTS))
@@ -95,9 +114,10 @@ $(RESULTS)/6_final.gds $(RESULTS)/6_final.odb &: $(RESULTS)/5_route.odb
 
 # Reports and checks run in openroad sessions of their own
 CHECK = FLOW_HOME=$(FLOW_HOME) $(OPENROAD)
-FLOW_SETTINGS = flow/config.mk flow/synth.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk
-SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+FLOW_SETTINGS = flow/config.mk flow/levels/$(LEVEL).mk flow/synth.mk flow/floorplan.mk flow/place.mk flow/cts.mk flow/route.mk
+SRAM_LEFS = $(foreach macro,$(SRP_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+LIMITS = signoff/$(LEVEL).limits.toml
 
 # Counts, area and functional slack at the slow corner after placement
 # (PLACED=3_6_place_repair_timing for the repaired placement)
@@ -107,38 +127,40 @@ report-place: $(RESULTS)/$(PLACED).odb
 	PLACED_DB=$< SRP_SDC=constraints/srp_func.sdc $(CHECK) flow/report_place.tcl > $(REPORTS)/srp_$(PLACED).rpt
 	@grep '^srp ' $(REPORTS)/srp_$(PLACED).rpt
 
-# Placement picture for runs/
+# Placement picture, for runs/ by default
+PICTURE ?= runs/$(LEVEL)_place.png
 picture: $(RESULTS)/3_place.odb
 	echo "read_db $<; write_def $(RESULTS)/3_place.def" | $(OPENROAD) > /dev/null
 	klayout -zz -r scripts/layout_picture.py -rd layout=$(RESULTS)/3_place.def \
-	  -rd lefs="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)" \
-	  -rd out=runs/srp_place.png -rd width=600 -rd height=760
+	  -rd lefs="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	  -rd out=$(PICTURE) -rd width=600 -rd height=760
 
 # CI: the flow through global placement, held to the floorplan targets, to
 # every mode's constraints and to its supplies
 ci-place: $(RESULTS)/3_3_place_gp.odb
-	SYNTH_DB=$(RESULTS)/1_synth.odb PLACED_DB=$< SETTINGS="$(FLOW_SETTINGS)" $(CHECK) scripts/check_floorplan.tcl
+	SYNTH_DB=$(RESULTS)/1_synth.odb PLACED_DB=$< SETTINGS="$(FLOW_SETTINGS)" LIMITS=$(LIMITS) $(CHECK) scripts/check_floorplan.tcl
 	for mode in flow func shift; do \
 	  PLACED_DB=$< SRP_MODE=$$mode SRP_SDC=constraints/srp_$$mode.sdc $(CHECK) scripts/check_placed.tcl || exit 1; \
 	done
 
 # The floorplan targets again after legalization, cells in the keep-outs included
 check-place: $(RESULTS)/$(PLACED).odb
-	LEGALIZED=1 SYNTH_DB=$(RESULTS)/1_synth.odb PLACED_DB=$< SETTINGS="$(FLOW_SETTINGS)" $(CHECK) scripts/check_floorplan.tcl
+	LEGALIZED=1 SYNTH_DB=$(RESULTS)/1_synth.odb PLACED_DB=$< SETTINGS="$(FLOW_SETTINGS)" LIMITS=$(LIMITS) \
+	  $(CHECK) scripts/check_floorplan.tcl
 
 # The two checks on their bad inputs: each must fail
 check-cases: $(RESULTS)/3_3_place_gp.odb
 	! SYNTH_DB=$(RESULTS)/1_synth.odb PLACED_DB=$< SETTINGS="$(FLOW_SETTINGS) tests/cases/floorplan_top_layer.mk" \
-	  $(CHECK) scripts/check_floorplan.tcl
+	  LIMITS=$(LIMITS) $(CHECK) scripts/check_floorplan.tcl
 	! PLACED_DB=$< SRP_MODE=func SRP_SDC=tests/cases/constraints_unmatched.sdc $(CHECK) scripts/check_placed.tcl
 	PLACED_DB=$< BAD_DB=$(RESULTS)/port_buffer_moved.odb $(CHECK) tests/cases/port_buffer_moved.tcl
 	! SYNTH_DB=$(RESULTS)/1_synth.odb PLACED_DB=$(RESULTS)/port_buffer_moved.odb SETTINGS="$(FLOW_SETTINGS)" \
-	  $(CHECK) scripts/check_floorplan.tcl > $(RESULTS)/port_buffer_moved.log
+	  LIMITS=$(LIMITS) $(CHECK) scripts/check_floorplan.tcl > $(RESULTS)/port_buffer_moved.log
 	grep 'FAIL port cells: .* 1 buffers over' $(RESULTS)/port_buffer_moved.log
 
 # Constraints and taps in every mode, before routing
 early: $(RESULTS)/3_3_place_gp.odb
-	signoff run signoff/srp.toml --early $< --out build/signoff-early
+	$(SIGNOFF) --early $< --out $(SRP_BUILD)/signoff-early
 
 clean:
 	rm -rf $(WORK_HOME)/*/ihp-sg13g2/srp/$(FLOW_VARIANT) $(STAMPS)
@@ -156,25 +178,28 @@ include flow/signoff_scripts.mk
 VIEWS_RESULTS := $(ECO_RESULTS)
 include flow/views.mk
 
-SIGNOFF = signoff run signoff/srp.toml
+SIGNOFF = signoff run signoff/$(LEVEL).toml
 
 # CI: the sources, bench, coverage and mutants; the flow through global
-# placement with its checks; the early sign-off of every mode's constraints
+# placement with its checks; the early sign-off of every mode's constraints.
+# The base runs every step, srp256 those of its own sources and layout.
 CI_STEPS = ci-function ci-place check-cases own-checks-cases ci-early
+CI_STEPS_SRP256 = ci-function ci-place ci-early
 .PHONY: ci signoff ci-function ci-early
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	for step in $(addprefix srp:,$(CI_STEPS)) $(addprefix srp256:,$(CI_STEPS_SRP256)); do \
+	  if $(MAKE) --no-print-directory LEVEL=$${step%%:*} $${step#*:}; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SRP_BUILD)/signoff/ci-function
 
 ci-early: $(RESULTS)/3_3_place_gp.odb
-	$(SIGNOFF) --early $< --out build/signoff/ci-early
+	$(SIGNOFF) --early $< --out $(SRP_BUILD)/signoff/ci-early
 
 # Sign-off: every stage to GDS and the ECO, the whole run with its record,
 # then the project's own checks on sign-off's extraction; both run even when
@@ -184,9 +209,9 @@ SIGNOFF_FROM ?= eco
 SIGNOFF_RESULTS = $(if $(filter finish,$(SIGNOFF_FROM)),$(RESULTS),$(ECO_RESULTS))
 signoff: $(SIGNOFF_RESULTS)/6_final.gds
 	@status=0; \
-	$(SIGNOFF) -D results=$(SIGNOFF_RESULTS) --record --out build/signoff/srp || status=1; \
+	$(SIGNOFF) -D results=$(SIGNOFF_RESULTS) --record --out $(SRP_BUILD)/signoff/$(LEVEL) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(SIGNOFF_RESULTS) \
-	  CHECK_PARASITICS=build/signoff/srp/parasitics/slow_1p08V_125C.spef || status=1; \
+	  CHECK_PARASITICS=$(SRP_BUILD)/signoff/$(LEVEL)/parasitics/slow_1p08V_125C.spef || status=1; \
 	exit $$status
 
 # Proofs that the mutants left by the bench change nothing at the ports; every

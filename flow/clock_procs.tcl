@@ -449,3 +449,93 @@ proc srp_clock::delay_earliest {clock margin rounds master_name prefix} {
   }
   return $total
 }
+
+# Register clock pins below a clock buffer, through further buffers and
+# clock gates
+proc srp_clock::subtree_pins {inst} {
+  set pins {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [loads [$output getNet]] {
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_*lgcp* [$master getName]]} {
+        lappend pins {*}[subtree_pins $load]
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        lappend pins [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+# The tree builder balances each clock gate as a sink and puts delay buffers
+# ahead of it, so the registers behind a gate arrive later by the gate and
+# its own subtree. On srp256's placed tree the latest registers were such,
+# 3.26 ns at the slow corner against the specification's 3.0 ns, behind six
+# delay buffers. A delay buffer comes out when every register below it
+# arrives later than the mean by a margin and none earlier than the mean
+# less a floor; in each round the latest branches go first, one buffer a
+# branch, and the rounds end when none is left.
+proc srp_clock::untrim_late_branches {clock margin floor rounds} {
+  set block [ord::get_db_block]
+  set pins [register_pins $clock]
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    update
+    set mean [lindex [mean_arrival $pins $clock] 0]
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf_* [$inst getName]]} {
+        continue
+      }
+      set below [subtree_pins $inst]
+      if {![llength $below]} {
+        continue
+      }
+      set earliest 1e9
+      set latest 0.0
+      foreach pin $below {
+        set time [midway $pin $clock]
+        if {$time ne ""} {
+          set earliest [expr {min($earliest, $time)}]
+          set latest [expr {max($latest, $time)}]
+        }
+      }
+      if {$latest > $mean + $margin && $earliest > $mean - $floor} {
+        lappend candidates [list $latest $inst]
+      }
+    }
+    set touched {}
+    set removed 0
+    foreach entry [lsort -real -decreasing -index 0 $candidates] {
+      set inst [lindex $entry 1]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      if {[lsearch -exact $touched [$input getName]] >= 0 || [lsearch -exact $touched [$output getName]] >= 0} {
+        continue
+      }
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      lappend touched [$input getName] [$output getName]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    update
+    lassign [mean_arrival $pins $clock] mean earliest latest
+    puts [format "srp: %d delay buffers ahead of late branches taken out, %s registers %.3f to %.3f ns, mean %.3f" \
+      $removed $clock $earliest $latest $mean]
+    incr total $removed
+    if {$removed == 0} {
+      break
+    }
+  }
+  return $total
+}

@@ -28,3 +28,6 @@ export POST_CTS_TCL = $(SRP_FLOW)/post_cts.tcl
 # data of the far macros had only 0.05 ns at the fast corner (run 11).
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.15
+
+# The level's clock settings: the SRAM group's offset and the late-branch trims
+include $(FLOW_DIR)/levels/$(SRP_LEVEL)_clock.mk

@@ -26,11 +26,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SRP_ROOT)/constraints/srp_flow.sdc
 set_propagated_clock [all_clocks]
 
-# The flow's 1.5 ns data-net limit is lifted here, so that the ECO counts and
-# repairs against the library's limits, as sign-off judges them. Held to
-# 1.5 ns, a round rebuffered 371 cells, and the new nets, estimated from
-# placement, cost 0.3 ns of setup once routed (run 12).
-set_max_transition 10.0 [current_design]
+# Misses are counted against the block's 1.5 ns data transition limit in
+# srp_flow.sdc, the one that sign-off judges. Drivers are sized or buffered
+# below, not rebuffered by repair_design: a round that rebuffered to 1.5 ns
+# put in 371 cells whose nets, estimated from placement, cost 0.3 ns of setup
+# once routed (run 12).
 source $::env(SRP_FLOW)/eco_clock.tcl
 source $::env(SRP_FLOW)/clock_procs.tcl
 set srp_clock::serial [expr {1000 * ($round eq "final" ? 0 : $round)}]
@@ -620,7 +620,7 @@ foreach line [split [read $file] "\n"] {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   }
   if {$driver ne ""} {
-    dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] 1
+    dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] $driver
   }
 }
 close $file
@@ -647,10 +647,34 @@ proc size_up {name reason} {
   return 0
 }
 set sized 0
+set unsized {}
 foreach name [dict keys $drivers] {
-  incr sized [size_up $name "over a limit"]
+  if {[size_up $name "over a limit"]} {
+    incr sized
+  } else {
+    lappend unsized $name
+  }
 }
 puts "eco: $sized drivers sized up for slew or capacitance"
+
+# Drivers with no larger size get a buffer beside them
+# Gates such as sg13g2_xnor2_1 and sg13g2_a22oi_1 come in one size, and on
+# a long net they gave edges of 1.67 to 1.86 ns (run 21). An sg13g2_buf_4
+# next to the output takes the net over and leaves the gate a short one.
+set buffered 0
+foreach name $unsized {
+  set inst [$block findInst $name]
+  set driver [dict get $drivers $name]
+  if {$inst eq "NULL" || [$inst isFixed] || [llength $driver] != 1} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] -> x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name slew_buffer -net_name slew_net
+  incr buffered
+}
+puts "eco: $buffered drivers with no larger size buffered for slew or capacitance"
 
 # Drivers of slow edges on paths short of the setup margin, one size up
 # Setup repair is not run (see below), and the misses that routing leaves are

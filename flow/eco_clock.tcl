@@ -9,7 +9,7 @@
 
 namespace eval srp_eco_clock {
   variable tolerance 0.05
-  variable sram_offset -1.3
+  variable sram_offset $::env(SRP_SRAM_OFFSET)
   variable ring_offset 0.0
 }
 

@@ -1,11 +1,7 @@
 # Floorplan, macros, rows, power grid
 
-# Outline frozen with the RTL (see the specification's floorplan): core
-# 1746.24 x 2271.78 um, 52% of the frozen synthesized area at an aspect of
-# 1.3, in a die of 1766.40 x 2294.46 um. floorplan.tcl sets CORE_AREA and
-# DIE_AREA from these. Lengths are in um.
-export SRP_CORE_WIDTH = 1746.24
-export SRP_CORE_HEIGHT = 2271.78
+# Outline: SRP_CORE_WIDTH and SRP_CORE_HEIGHT come from the level
+# (flow/levels), at this starting utilization. Lengths are in um.
 export SRP_UTILIZATION = 0.52
 export SRP_DIE_MARGIN = 10.08
 

@@ -8,14 +8,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set std_area 0.0
 set macro_area 0.0
+set bank_master NULL
+set fifo_master NULL
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    if {[regexp {g_bank\\?\[} [$inst getName]]} {
+      set bank_master $master
+    } else {
+      set fifo_master $master
+    }
   } else {
     set std_area [expr {$std_area + $area}]
   }
+}
+if {$bank_master eq "NULL" || $fifo_master eq "NULL"} {
+  utl::error FLW 902 "The netlist has no bank or no FIFO macro"
 }
 
 # Core fixed at RTL freeze: 52% of the frozen RTL's synthesized area at an
@@ -26,12 +36,14 @@ set row_height 3.78
 set width $::env(SRP_CORE_WIDTH)
 set height $::env(SRP_CORE_HEIGHT)
 
-# The macro stack must fit: two columns with the spine between, three pairs high
-set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
-set macro_width [expr {double([$sram getWidth]) / $dbu}]
-set macro_height [expr {double([$sram getHeight]) / $dbu}]
-set spine [expr {$width - $::env(SRP_WEST_INSET) - 2 * $macro_width}]
-set stack [expr {3 * (2 * $macro_height + $::env(SRP_CHANNEL)) + 2 * $::env(SRP_PAIR_GAP)}]
+# The macro stack must fit: two columns with the spine between, the east
+# one three pairs high with the FIFO pair at its foot
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set fifo_width [expr {double([$fifo_master getWidth]) / $dbu}]
+set fifo_height [expr {double([$fifo_master getHeight]) / $dbu}]
+set spine [expr {$width - $::env(SRP_WEST_INSET) - ($bank_width + max($bank_width, $fifo_width))}]
+set stack [expr {(2 * $fifo_height + $::env(SRP_CHANNEL)) + 2 * (2 * $bank_height + $::env(SRP_CHANNEL)) + 2 * $::env(SRP_PAIR_GAP)}]
 if {$spine < 150 || $height < $stack} {
   utl::error FLW 901 "Core $width x $height um leaves a spine of $spine um and needs $stack um of height"
 }

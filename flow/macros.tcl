@@ -9,10 +9,10 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 
-# Find the macros by master, then name them by bank
+# Find the macros by master class, then name them by bank
 set macros [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
   set name [$inst getName]
@@ -28,12 +28,10 @@ if {[dict size $macros] != 10} {
   utl::error FLW 912 "Found [dict size $macros] SRAM macros ([dict keys $macros]), expected 10"
 }
 
-set sram [[dict get $macros bank0] getMaster]
-set macro_width [expr {double([$sram getWidth]) / $dbu}]
-set macro_height [expr {double([$sram getHeight]) / $dbu}]
-
-# Columns on the site grid. Pairs start on the row grid, and the upper macro
+# Columns on the site grid: the west one stands in from the core edge, the
+# east one is flush with it. Pairs start on the row grid, and the upper macro
 # of a pair sits on the Metal1 track grid so that its channel stays 100 um.
+# Each pair takes its size from its own master, so banks and FIFO may differ.
 set site_width 0.48
 set row_height 3.78
 set track_pitch 0.42
@@ -41,11 +39,22 @@ proc snap_up {value step origin} {
   return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
 }
 set west_x [snap_up [expr {$core_x0 + $::env(SRP_WEST_INSET)}] $site_width 0]
-set east_x [expr {$core_x1 - $macro_width}]
-set east_x [expr {floor($east_x / $site_width + 1e-6) * $site_width}]
 
-proc place_pair {lower upper x y} {
-  upvar macro_height macro_height row_height row_height track_pitch track_pitch core_y0 core_y0
+proc place_pair {lower upper side y} {
+  upvar dbu dbu core_x1 core_x1 core_y0 core_y0 west_x west_x
+  upvar site_width site_width row_height row_height track_pitch track_pitch
+  set master [$lower getMaster]
+  if {[$upper getMaster] ne $master} {
+    utl::error FLW 913 "[$lower getName] and [$upper getName] face each other with different masters"
+  }
+  set macro_width [expr {double([$master getWidth]) / $dbu}]
+  set macro_height [expr {double([$master getHeight]) / $dbu}]
+  if {$side eq "west"} {
+    set x $west_x
+  } else {
+    set x [expr {$core_x1 - $macro_width}]
+    set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
+  }
   set upper_y [snap_up [expr {$y + $macro_height + $::env(SRP_CHANNEL)}] $track_pitch $core_y0]
   place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX -exact
   place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation R0 -exact
@@ -53,11 +62,11 @@ proc place_pair {lower upper x y} {
 }
 
 # FIFO pair at the south of the east column, bank pairs above it in both columns
-set banks_y [place_pair [dict get $macros fifo_low] [dict get $macros fifo_high] $east_x $core_y0]
-set upper_y [place_pair [dict get $macros bank4] [dict get $macros bank5] $east_x $banks_y]
-place_pair [dict get $macros bank6] [dict get $macros bank7] $east_x $upper_y
-place_pair [dict get $macros bank0] [dict get $macros bank1] $west_x $banks_y
-place_pair [dict get $macros bank2] [dict get $macros bank3] $west_x $upper_y
+set banks_y [place_pair [dict get $macros fifo_low] [dict get $macros fifo_high] east $core_y0]
+set upper_y [place_pair [dict get $macros bank4] [dict get $macros bank5] east $banks_y]
+place_pair [dict get $macros bank6] [dict get $macros bank7] east $upper_y
+place_pair [dict get $macros bank0] [dict get $macros bank1] west $banks_y
+place_pair [dict get $macros bank2] [dict get $macros bank3] west $upper_y
 
 foreach inst [dict values $macros] {
   $inst setPlacementStatus FIRM

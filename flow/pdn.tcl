@@ -15,8 +15,16 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -follo
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.6 -pitch 60.0 -offset 15.0 -spacing 6.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# SRAM grid: Metal5 straps across the macro's upright Metal4 supply pins
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -voltage_domains CORE \
+# SRAM grid: Metal5 straps across the macros' upright Metal4 supply pins,
+# over every block master that the netlist instantiates
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $macro_masters} {
+    lappend macro_masters [$master getName]
+  }
+}
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
   -grid_over_boundary -halo {2 2 2 2}
 add_pdn_stripe -grid sram -layer Metal5 -width 1.8 -pitch 22.68 -offset 5.0 -spacing 3.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -8,7 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 set tolerance 0.05
 
 # Offsets of the skew schedule at the slow corner, in ns from the clk_core register mean
-set sram_offset -1.3
+# (the SRAM group's is the level's: -1.3 for srp, -1.15 for srp256)
+set sram_offset $::env(SRP_SRAM_OFFSET)
 set ring_offset 0.0
 
 # Clock roots
@@ -116,6 +117,11 @@ foreach entry $slow_nets {
 
 # Delay ahead of the ungated register tree
 puts "srp: [srp_clock::trim_register_root clkbuf_regs_0_clk_core clk_core] delay buffers taken out ahead of the ungated register tree"
+
+# Delay ahead of late gated branches, where the level asks for it (srp256)
+if {$::env(SRP_LATE_BRANCHES)} {
+  puts "srp: [srp_clock::untrim_late_branches clk_core 0.12 0.05 4] delay buffers taken out ahead of late branches"
+}
 
 # Early leaves
 # Routed, the spread of the register arrivals grows by about 0.17 ns over

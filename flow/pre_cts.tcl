@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 
 # SRAM clock pins off the tree
 # The tree builder would balance them to the registers. They get a branch of
-# their own after the tree, scheduled 1.3 ns early (flow/post_cts.tcl).
+# their own after the tree, scheduled early by the level's offset (flow/post_cts.tcl).
 set ::srp_sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -1,10 +1,20 @@
 # Placed design at the slow corner in functional mode: counts, area and slack
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(PLACED_DB)
+
+# SRAM timing views of every block master in the design
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $macro_masters} {
+    lappend macro_masters [$master getName]
+    read_liberty $sram_libs/[$master getName]_slow_1p08V_125C.lib
+  }
+}
+
 read_sdc $::env(SRP_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement

@@ -2,8 +2,9 @@
 
 CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/srp/main
 CHECK_LOGS ?= build/flow/logs/ihp-sg13g2/srp/main
-CHECK_BUILD ?= build/own-checks
-CHECK_REPORTS ?= build/reports
+CHECK_LEVEL_BUILD = $(or $(SRP_BUILD),build)
+CHECK_BUILD ?= $(CHECK_LEVEL_BUILD)/own-checks
+CHECK_REPORTS ?= $(CHECK_LEVEL_BUILD)/reports
 CHECK_THREADS ?= 2
 CHECK_PYTHON ?= python3
 CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -19,10 +20,12 @@ CHECK_GDS ?= $(CHECK_RESULTS)/6_final.gds
 CHECK_FUNC_SDC ?= constraints/srp_func.sdc
 CHECK_SHIFT_SDC ?= constraints/srp_shift.sdc
 
+# The level's SRAM masters (flow/levels)
+CHECK_MACROS = $(SRP_MACROS)
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/lef/$(macro).lef)
 CHECK_SLOW_LIBS = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 .PHONY: xprop scan-flush clock-report hold-report util-report top-metal2 macro-hold own-checks own-checks-cases
 
@@ -70,9 +73,10 @@ top-metal2:
 # Hold at every SRAM input pin, in both modes at the slow and fast corners, on
 # sign-off's layout and extraction. The SRAM has no -40 C view, so its fast
 # corner is read from the -55 C one.
-CHECK_SIGNOFF ?= build/signoff/srp
+CHECK_SIGNOFF ?= $(CHECK_LEVEL_BUILD)/signoff/$(or $(LEVEL),srp)
 CHECK_MACRO_HOLD_MARGIN ?= 0.15
 CHECK_SRAM_LIB = $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+check_sram_libs = $(foreach macro,$(CHECK_MACROS),$(CHECK_KIT)/sg13g2_sram/lib/$(macro)_$(1).lib)
 MACRO_HOLD_CORNERS = slow_1p08V_125C/slow_1p08V_125C fast_1p32V_m40C/fast_1p32V_m55C
 macro-hold:
 	@mkdir -p $(CHECK_REPORTS) $(CHECK_BUILD)/macro_hold && rm -f $(CHECK_REPORTS)/macro_hold.rpt
@@ -84,7 +88,7 @@ macro-hold:
 	    session=$(CHECK_BUILD)/macro_hold/$${mode}_$$corner; \
 	    echo "macro-hold: $$mode $$corner"; \
 	    MACRO_HOLD_DB=$(CHECK_SIGNOFF)/layout/final.odb MACRO_HOLD_SPEF=$(CHECK_SIGNOFF)/parasitics/$$corner.spef \
-	      MACRO_HOLD_LIBS="$(CHECK_PLATFORM)/lib/sg13g2_stdcell_$$corner.lib $(CHECK_SRAM_LIB)_$${corners#*/}.lib" \
+	      MACRO_HOLD_LIBS="$(CHECK_PLATFORM)/lib/sg13g2_stdcell_$$corner.lib $(call check_sram_libs,$${corners#*/})" \
 	      MACRO_HOLD_SDC=$$(test $$mode = func && echo $(CHECK_FUNC_SDC) || echo $(CHECK_SHIFT_SDC)) \
 	      MACRO_HOLD_MODE=$$mode MACRO_HOLD_CORNER=$$corner MACRO_HOLD_MARGIN=$(CHECK_MACRO_HOLD_MARGIN) \
 	      MACRO_HOLD_REPORT=$$session.rpt $(CHECK_OPENROAD) scripts/macro_hold.tcl > $$session.log 2>&1 \
@@ -100,10 +104,15 @@ macro-hold:
 
 # Power by cell class and by unit from sign-off's instance power table
 # (typical corner, workload activity). POWER_BEFORE=TABLE adds a comparison
-# with an earlier table. The ceiling is release 1.2's goal, 10% below release
-# 1.1's 85.7 mW.
+# with an earlier table or a summary. The base's ceiling is release 1.2's
+# goal, 10% below release 1.1's 85.7 mW. srp256 has no ceiling and is
+# compared with the base of release 1.2 (run 21's summary).
 POWER_TABLE ?= $(CHECK_SIGNOFF)/power/instances.tsv
+ifeq ($(LEVEL),srp)
 POWER_LIMIT_MW ?= 77.0
+else
+POWER_BEFORE ?= runs/21_power_summary.json
+endif
 .PHONY: power-report
 power-report:
 	@mkdir -p $(CHECK_REPORTS) && rm -f $(CHECK_REPORTS)/$(subst -,_,$@).rpt
@@ -203,6 +212,10 @@ own-checks-cases:
 	  --report $(CASE_BUILD)/power_table_bad.rpt; \
 	  test $$? -eq 1 && test "$$(tail -n 1 $(CASE_BUILD)/power_table_bad.rpt)" = "power-report: FAIL"
 	grep -q "^FAIL: .*power_table_bad.tsv line 6: 4 fields, expected 6$$" $(CASE_BUILD)/power_table_bad.rpt
+	$(CHECK_PYTHON) scripts/power_report.py --table tests/cases/power_table_small.tsv \
+	  --before tests/cases/power_summary_bad.json --report $(CASE_BUILD)/power_summary_bad.rpt > /dev/null; \
+	  test $$? -eq 1 && grep -q "^FAIL: tests/cases/power_summary_bad.json is not a summary: no units$$" \
+	  $(CASE_BUILD)/power_summary_bad.rpt
 	$(CHECK_PYTHON) scripts/power_report.py --table tests/cases/power_table_small.tsv --limit-mw 12 \
 	  --report $(CASE_BUILD)/power_table_small.rpt > /dev/null
 	for row in "macros  *1 .* 5\.0000" "clock buffers  *4 .* 2\.5000" "delay and dummy cells  *2 .* 1\.0000" \

@@ -3,11 +3,13 @@
 views_default_goal := $(.DEFAULT_GOAL)
 
 VIEWS_RESULTS ?= $(RESULTS)
-VIEWS_DIR ?= build/views/$(FLOW_VARIANT)
+VIEWS_DIR ?= $(or $(SRP_BUILD),build)/views/$(FLOW_VARIANT)
 VIEWS_WORK ?= $(VIEWS_DIR)-work
 VIEWS_STA ?= sta -no_init -exit
 VIEWS_SCRIPT = scripts/write_views.tcl
-VIEWS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+# The level's SRAM masters (flow/levels)
+VIEWS_MACROS = $(SRP_MACROS)
+views_sram = $(foreach macro,$(VIEWS_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(1).lib)
 # The platform's cell views, which the flow and sign-off time with; the kit's
 # own copy is a later revision whose tables differ
 VIEWS_STDCELL = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
@@ -22,10 +24,10 @@ views_spef = $(if $(VIEWS_PARASITICS),$(VIEWS_PARASITICS)/$(1).spef,$(VIEWS_RESU
 # Corners, slowest first: each model's clock-to-output arcs are checked
 # against the one before
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEWS_LIBS_slow_1p08V_125C = $(VIEWS_STDCELL)_slow_1p08V_125C.lib $(VIEWS_SRAM)_slow_1p08V_125C.lib
-VIEWS_LIBS_typ_1p20V_25C = $(VIEWS_STDCELL)_typ_1p20V_25C.lib $(VIEWS_SRAM)_typ_1p20V_25C.lib
+VIEWS_LIBS_slow_1p08V_125C = $(VIEWS_STDCELL)_slow_1p08V_125C.lib $(call views_sram,slow_1p08V_125C)
+VIEWS_LIBS_typ_1p20V_25C = $(VIEWS_STDCELL)_typ_1p20V_25C.lib $(call views_sram,typ_1p20V_25C)
 # The SRAM's fast view is characterized at -55 C, the cells' at -40 C
-VIEWS_LIBS_fast_1p32V_m40C = $(VIEWS_STDCELL)_fast_1p32V_m40C.lib $(VIEWS_SRAM)_fast_1p32V_m55C.lib
+VIEWS_LIBS_fast_1p32V_m40C = $(VIEWS_STDCELL)_fast_1p32V_m40C.lib $(call views_sram,fast_1p32V_m55C)
 
 VIEWS_FILES = srp.gds srp.lef srp.v srp_pg.v srp_func.sdc srp_shift.sdc \
   $(foreach corner,$(VIEWS_CORNERS),srp_$(corner).lib srp_$(corner).spef)

@@ -1,6 +1,7 @@
 # Floorplan targets, held against the placed design and the flow's settings.
-# Run in openroad with SYNTH_DB, PLACED_DB and SETTINGS (the flow's .mk files)
-# in the environment; exits 1 on any miss.
+# Run in openroad with SYNTH_DB, PLACED_DB, SETTINGS (the flow's .mk files,
+# the level's among them) and LIMITS (the level's limits) in the environment;
+# exits 1 on any miss.
 
 set failures 0
 proc verdict {item ok detail} {
@@ -13,7 +14,7 @@ proc verdict {item ok detail} {
   }
 }
 
-foreach name {SYNTH_DB PLACED_DB SETTINGS FLOW_HOME PDK_ROOT} {
+foreach name {SYNTH_DB PLACED_DB SETTINGS LIMITS FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($name)]} {
     puts "FAIL setup: $name is not set"
     exit 1
@@ -41,8 +42,6 @@ proc setting {name} {
 }
 
 verdict "utilization setting" [expr {[setting SRP_UTILIZATION] == 0.52}] "SRP_UTILIZATION = [setting SRP_UTILIZATION], target 0.52"
-verdict "core width setting" [expr {[setting SRP_CORE_WIDTH] == 1746.24}] "SRP_CORE_WIDTH = [setting SRP_CORE_WIDTH] um, frozen at 1746.24"
-verdict "core height setting" [expr {[setting SRP_CORE_HEIGHT] == 2271.78}] "SRP_CORE_HEIGHT = [setting SRP_CORE_HEIGHT] um, frozen at 2271.78"
 verdict "channel setting" [expr {[setting SRP_CHANNEL] == 100}] "SRP_CHANNEL = [setting SRP_CHANNEL] um, target 100"
 verdict "west inset setting" [expr {[setting SRP_WEST_INSET] == 30}] "SRP_WEST_INSET = [setting SRP_WEST_INSET] um, target 30"
 verdict "halo setting" [expr {[setting SRP_MACRO_HALO] >= 10}] "SRP_MACRO_HALO = [setting SRP_MACRO_HALO] um, at least 10"
@@ -53,8 +52,17 @@ verdict "signal layers" [expr {$low in {Metal1 Metal2} && $high eq "Metal5"}] "$
 # Synthesized cell area, without the buffers that ABC leaves, as the floorplan counts it
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(SYNTH_DB)
+# SRAM timing views of every block master in the design
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $macro_masters} {
+    lappend macro_masters [$master getName]
+    read_liberty $sram_libs/[$master getName]_slow_1p08V_125C.lib
+  }
+}
 remove_buffers
 set synth_block [ord::get_db_block]
 set dbu [$synth_block getDbUnitsPerMicron]
@@ -80,6 +88,24 @@ verdict utilization [expr {abs($utilization - 0.52) <= 0.005}] \
   [format "%.0f um2 synthesized over a core of %.1f x %.1f um is %.2f%%, target 52%%" $synth_area $core_width $core_height [expr {100 * $utilization}]]
 set aspect [expr {$core_height / $core_width}]
 verdict aspect [expr {abs($aspect - 1.3) <= 0.01}] [format "core height over width %.3f, target 1.3" $aspect]
+
+# Outline: the core as the level froze it, the die under the level's ceiling
+set width_setting [setting SRP_CORE_WIDTH]
+set height_setting [setting SRP_CORE_HEIGHT]
+verdict "core outline" [expr {[string is double -strict $width_setting] && [string is double -strict $height_setting]
+  && abs($core_width - $width_setting) < 0.005 && abs($core_height - $height_setting) < 0.005}] \
+  [format "%.2f x %.2f um, frozen at %s x %s" $core_width $core_height $width_setting $height_setting]
+set handle [open $::env(LIMITS)]
+set limits [read $handle]
+close $handle
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {[regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> die_limit]} {
+  verdict "die area" [expr {$die_area <= $die_limit}] \
+    [format "%.2f x %.2f um is %.0f um2, ceiling %s in %s" [um [$die dx]] [um [$die dy]] $die_area $die_limit $::env(LIMITS)]
+} else {
+  verdict "die area" 0 "no die_area_um2 ceiling in $::env(LIMITS)"
+}
 
 # Macros: ten SRAMs, R0 or MX, in facing pairs over a 100 um channel
 set macros [dict create]
@@ -172,7 +198,6 @@ if {[info exists ::env(LEGALIZED)] && $::env(LEGALIZED)} {
 }
 
 # Pin sides: samples west, clusters north, output stream east, the rest south
-set die [$block getDieArea]
 set misplaced 0
 set example ""
 set unplaced 0

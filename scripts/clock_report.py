@@ -14,6 +14,11 @@ INSERTION_LIMIT = 3.0
 SKEW_LIMIT = 0.6
 OFFSET_LIMIT = 1.5
 
+# The SRAM group's offset is the level's (SRP_SRAM_OFFSET): -1.3 ns for srp, -1.15 ns for srp256
+if "SRP_SRAM_OFFSET" not in os.environ:
+    sys.exit("clock_report: SRP_SRAM_OFFSET is not set")
+SRAM_OFFSET = float(os.environ["SRP_SRAM_OFFSET"])
+
 # Scheduled groups at the slow corner, each against the mean arrival of the
 # clk_core registers in its own mode
 SCHEDULE = [
@@ -23,10 +28,10 @@ SCHEDULE = [
         "pins": "macro clock pins (A_CLK, B_CLK)",
         "kind": "macro",
         "count": 20,
-        "planned": -1.3,
+        "planned": SRAM_OFFSET,
         "tolerance": 0.15,
         "per_pin": False,
-        "reason": "gives the SRAM read path 1.3 ns and pays for the macros' input hold (A_DIN, B_ADDR)",
+        "reason": f"gives the SRAM read path {-SRAM_OFFSET:g} ns and pays for part of the macros' input hold (A_DIN, B_ADDR)",
     },
     {
         "group": "macro_drivers",
@@ -53,14 +58,16 @@ SCHEDULE = [
     },
 ]
 
+# Both levels' SRAM masters are read; a level uses one or both
 KIT = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref"
+SRAMS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist"]
 LIBRARIES = {
     "slow": [KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-             KIT / "sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib"],
+             *(KIT / f"sg13g2_sram/lib/{sram}_slow_1p08V_125C.lib" for sram in SRAMS)],
     "fast": [KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
-             KIT / "sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib"],
+             *(KIT / f"sg13g2_sram/lib/{sram}_fast_1p32V_m55C.lib" for sram in SRAMS)],
     "typ": [KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
-            KIT / "sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib"],
+            *(KIT / f"sg13g2_sram/lib/{sram}_typ_1p20V_25C.lib" for sram in SRAMS)],
 }
 
 

@@ -2,6 +2,7 @@
 """Power of srp by cell class and by unit, from sign-off's instance power table."""
 
 import argparse
+import json
 import math
 import os
 import re
@@ -286,6 +287,33 @@ def change_rows(heading, labels, before, after):
     return lines
 
 
+# A summary keeps a table's sums by class, buffer group and unit, so that a
+# level can be compared with another level's release without its table
+SUMMARY_KEYS = ["rows", "table", "classes", "counts", "groups", "group_counts", "units", "unit_counts"]
+
+
+def write_summary(path, summary, source):
+    content = {"generator": f"scripts/{Path(__file__).name} --write-summary", "source": source}
+    content.update({key: summary[key] for key in SUMMARY_KEYS})
+    Path(path).write_text(json.dumps(content, indent=1, sort_keys=True) + "\n")
+
+
+def read_summary(path):
+    try:
+        content = json.loads(Path(path).read_text())
+    except json.JSONDecodeError as error:
+        raise ReportError(f"{path} is not a summary: {error}")
+    missing = [key for key in SUMMARY_KEYS if key not in content]
+    if missing:
+        raise ReportError(f"{path} is not a summary: no {', '.join(missing)}")
+    if sorted(content["classes"]) != sorted(CLASSES) or len(content["table"]) != len(PARTS):
+        raise ReportError(f"{path} is not a summary: its classes or parts differ from this script's")
+    total = math.fsum(sum(by_class.values()) for by_class in content["units"].values())
+    if abs(total - content["table"][3]) > 1e-6 * abs(content["table"][3]):
+        raise ReportError(f"{path}: the units add up to {total:.9e} W, the total is {content['table'][3]:.9e} W")
+    return content
+
+
 def comparison(before, after):
     def by_class(summary):
         rows = {}
@@ -340,9 +368,15 @@ def report(args):
     lines += ["", "Clock buffers by the unit of the clock net that they drive", ""]
     lines += clock_net_table(summary)
 
+    if args.write_summary:
+        write_summary(args.write_summary, summary, shown(args.table))
     if args.before:
-        before = summarize(args.before, read_table(args.before))
-        lines += ["", f"Against the table {shown(args.before)}", ""]
+        if args.before.endswith(".json"):
+            before = read_summary(args.before)
+            lines += ["", f"Against the summary {shown(args.before)} (of {before.get('source', 'an unnamed table')})", ""]
+        else:
+            before = summarize(args.before, read_table(args.before))
+            lines += ["", f"Against the table {shown(args.before)}", ""]
         lines += comparison(before, summary)
 
     misses = []
@@ -360,7 +394,8 @@ def report(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True, help="instance power table (TSV) of sign-off's power step")
-    parser.add_argument("--before", help="an earlier table to compare against")
+    parser.add_argument("--before", help="an earlier table, or a summary (.json), to compare against")
+    parser.add_argument("--write-summary", help="write the table's sums by class and unit here (.json)")
     parser.add_argument("--report", help="write the report here as well")
     parser.add_argument("--limit-mw", type=float, help="fail when the total power is over this, in mW")
     args = parser.parse_args()

@@ -85,6 +85,33 @@ lappend lines [format "%-48s %14s" "core area (um2)" [format %.1f $core_area]]
 lappend lines [format "%-48s %14s" "starting utilization" [format %.2f%% $starting]]
 lappend lines [format "%-48s %14s" "  counting the ABC buffers" [format %.2f%% $with_buffers]]
 lappend lines [format "%-48s %14s" "layout utilization, every standard cell" [format %.2f%% $final]]
+
+# With UTIL_ASPECT (core height over width), the outline that gives the
+# planned utilization: width on the site grid, height on the row grid, and
+# the die with the layout's own margins around it
+if {[info exists ::env(UTIL_ASPECT)]} {
+  set rows [$layout getRows]
+  if {![llength $rows]} {
+    puts "FAIL: $::env(UTIL_LAYOUT) has no rows to take the site from"
+    exit 1
+  }
+  set site [[lindex $rows 0] getSite]
+  set site_width [expr {double([$site getWidth]) / $dbu}]
+  set row_height [expr {double([$site getHeight]) / $dbu}]
+  set planned_area [expr {($synth_cells + $synth_macros) / ($::env(UTIL_TARGET_PCT) / 100.0)}]
+  set planned_width [expr {round(sqrt($planned_area / $::env(UTIL_ASPECT)) / $site_width) * $site_width}]
+  set planned_height [expr {round($planned_width * $::env(UTIL_ASPECT) / $row_height) * $row_height}]
+  set die [$layout getDieArea]
+  set die_width [expr {$planned_width + double([$die dx] - [$core dx]) / $dbu}]
+  set die_height [expr {$planned_height + double([$die dy] - [$core dy]) / $dbu}]
+  lappend lines ""
+  lappend lines [format "%-48s %14s" "core at $::env(UTIL_TARGET_PCT)% and aspect $::env(UTIL_ASPECT) (um)" \
+    [format "%.2f x %.2f" $planned_width $planned_height]]
+  lappend lines [format "%-48s %14s" "  its starting utilization" \
+    [format %.2f%% [expr {100.0 * ($synth_cells + $synth_macros) / ($planned_width * $planned_height)}]]]
+  lappend lines [format "%-48s %14s" "  its die (um)" [format "%.2f x %.2f" $die_width $die_height]]
+  lappend lines [format "%-48s %14s" "  its die area (um2)" [format %.0f [expr {$die_width * $die_height}]]]
+}
 lappend lines ""
 foreach miss $misses {
   lappend lines "MISS $miss"

@@ -1,0 +1,11 @@
+# Level srp256: clock tree settings, read by the tree stage and the clock report
+
+# Skew schedule: the SRAM clock group's offset from the clk_core register
+# mean at the slow corner, in ns. The 1024-word banks read about 0.85 ns
+# later, but a larger offset would push the insertion delay past 3.0 ns.
+export SRP_SRAM_OFFSET = -1.15
+
+# Delay buffers ahead of clock-gate branches whose registers all arrive late
+# come out after the tree (flow/clock_procs.tcl): with them the placed
+# tree's latest register was 3.26 ns at the slow corner
+export SRP_LATE_BRANCHES = 1
