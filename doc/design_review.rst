@@ -94,3 +94,10 @@ and D1 to D4 are named here as the ones that must show each row closed.
         to spare; a netlist comparison does not show it (run 18 missed
         the skew limit after a tree script change)
    ==== ============================================================== ======== ============================================================================ ==========================================================
+
+The plan of row D2 was kept at 1.15 ns. On the placed tree of run 22 the
+group's mean came 0.10 ns from it, inside the 0.15 ns tolerance, with the
+latest register at 3.05 ns (late, slow corner) once the tree builder's delay
+buffers ahead of wholly late clock-gate branches were taken out. A larger
+offset would have needed a register root delay, for which the insertion
+delay has no room.

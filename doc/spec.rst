@@ -855,3 +855,70 @@ is one bit wider, and the coverage loop still closes in one cycle.
 
 The usable trigger latency at the default ``max_age`` of 248 is given for
 each window size and sample count in section Usable trigger latency.
+
+Floorplan
+---------
+
+The derivative keeps the base's organization: a west column of banks 0 to 3
+in two facing pairs, 30 um in from the core edge, an east column of banks 4
+to 7 and, at the south, the FIFO pair, and the spine between them with the
+same order of units. Pins stay on the same edges. The outline follows from
+the level's own synthesis in the same way as the base's: 562,994 um2 of
+standard cells (ABC's buffers removed) and 2,414,639 um2 of macros at 52%
+and an aspect of 1.3 give a core of 2098.56 x 2729.16 um (51.99%) in a die of
+2118.72 x 2751.84 um, 5.83 mm2 against the specification's ceiling of
+5.90 mm2. ``flow/levels/srp256.mk`` holds these figures, and the floorplan
+check holds the core to them and the die to the ceiling.
+
+.. table:: Macro placement in ``srp256`` (lower-left corners, um)
+
+   ===================================== ========= =======================================
+   Macros                                x         y (orientation)
+   ===================================== ========= =======================================
+   banks 0 to 3 (west column)            40.32     574.56 MX, 1060.08 R0, 1466.64 MX,
+                                                   1952.16 R0
+   banks 4 to 7 (east column)            1422.72   the same as banks 0 to 3
+   FIFO low, FIFO high (east column)     1422.72   11.34 MX, 331.38 R0
+   ===================================== ========= =======================================
+
+The bank channels are 100 um wide and the pairs 20 um apart, so the west
+column is 1.76 mm tall and the east column 2.32 mm. The spine is 698 um wide,
+twice the base's, and the band north of the macros is 0.40 mm deep against
+the base's 0.61 mm. With the wider spine the placer keeps the cluster queue
+and the coverage stage in the spine's north half, about 400 um below the
+cluster pins, and leaves the band nearly empty. Each 1024 x 32 macro gets 34
+Metal5 straps over its supply pins, each 512 x 32 gets 20, as in the base.
+
+Clock tree and skew schedule
+----------------------------
+
+The tree is built as in the base, with the clock mux and root at the spine's
+centre, fed from the south ``clk_core`` pin, and the twenty macro clock pins
+on buffered lines of their own from the mux. The 1024 x 32 macro reads about
+0.85 ns later, but the offset of ``sram_early`` cannot grow to pay for it:
+the lines are already as fast as buffers every 450 um make them, and the
+register tree is trimmed to arrive the offset after them, so every extra
+picosecond of offset is a picosecond of insertion delay. The die is 0.46 mm
+taller, the longest lines are 1,585 um (1,369 um in the base) and the
+register tree spreads over the larger core, so ``sram_early`` is planned 1.15 ns before the
+register mean, not 1.3 ns. The read path then keeps
+8.51 + 1.15 - 0.26 - 7.5 x 1.05 - setup, about 1.4 ns at the group's mean,
+so the bank read-capture registers stay in the channels under the macro
+pins. The macros' input hold, which the base's 1.3 ns paid for, is held by
+hold repair to the schedule's 0.15 ns tolerance and by the macro-hold check.
+The offset limit of 1.5 ns holds for every macro clock pin, and the skew
+schedule lists each pin's offset.
+
+On the placed tree (run 22) the tree builder's balancing made the registers behind
+clock gates the latest, at 3.26 ns at the slow corner, behind up to six of its
+delay buffers, while the ungated registers arrived near the mean. The flow
+takes out, after the tree, every delay buffer whose registers all arrive more
+than 0.12 ns after the mean and none more than 0.05 ns before it, the latest
+branches first. On the placed tree this brought the registers to 2.45 to
+2.78 ns before the macro lines were added, and the latest register, late, to
+3.05 ns with the lines on the mux, against 2.96 ns for release 1.2's base at
+the same point. Routed, the base's latest register came 0.11 ns below that
+estimate (run 21). The lines of the two northern groups and the FIFO pair,
+1,418 to 1,585 um long, cannot reach the plan and arrive up to 0.13 ns late,
+so the group's mean is 0.10 ns from its plan on the placed tree. The base's
+tree is built as in release 1.2, without this step.

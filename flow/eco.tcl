@@ -134,6 +134,24 @@ proc register_skew {} {
   expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
 }
 
+# Worst hold slack at the macros' data, address and control inputs over
+# both corners. The project's macro-hold check holds them to the schedule's
+# tolerance (HOLD_SLACK_MARGIN), and in srp256's run 24 a round that left the
+# design's hold at +0.117 ns counted as clean while one macro input missed
+# that margin at the fast corner.
+proc macro_hold {} {
+  set worst 1e9
+  foreach master $::macro_masters {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "direction == input"] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
 # Figures
 proc report_figures {label} {
   set fanout 0
@@ -156,13 +174,15 @@ proc report_figures {label} {
     macro_slew [dict size [macro_input_nets]] \
     schedule [srp_eco_clock::trim_schedule 0] \
     clock_slew [llength [slow_clock_nets]] \
-    skew [register_skew]]
-  puts [format "eco %-16s setup %7.3f ns  tns %8.3f ns  hold slow %7.3f ns  fast %7.3f ns  violations: slew %3d  capacitance %2d  fanout %2d  macro nets %2d  clock groups off %d  slow clock nets %d  skew %.3f ns  (%s)" \
+    skew [register_skew] \
+    macro_hold [macro_hold]]
+  puts [format "eco %-16s setup %7.3f ns  tns %8.3f ns  hold slow %7.3f ns  fast %7.3f ns  violations: slew %3d  capacitance %2d  fanout %2d  macro nets %2d  clock groups off %d  slow clock nets %d  skew %.3f ns  macro hold %.3f ns  (%s)" \
     $label {*}[dict values $::figures] [elapsed]]
 }
 proc figures_clean {figures} {
   dict with figures {
-    expr {$setup >= 0 && $hold_slow >= 0 && $hold_fast >= 0 && $slew == 0 && $capacitance == 0 && $fanout == 0 && $macro_slew == 0 && $schedule == 0 && $clock_slew == 0}
+    expr {$setup >= 0 && $hold_slow >= 0 && $hold_fast >= 0 && $slew == 0 && $capacitance == 0 && $fanout == 0 && $macro_slew == 0 && $schedule == 0 && $clock_slew == 0
+          && $macro_hold >= $::env(HOLD_SLACK_MARGIN)}
   }
 }
 
@@ -217,8 +237,9 @@ if {$step eq "measure"} {
 
   # Verdict
   # A round is kept only if no class got worse than in its input: setup and
-  # hold slack (a slack that stays met does not count as worse), and the
-  # counts of slew, capacitance, fanout and macro-pin slew misses.
+  # hold slack (a slack that stays met does not count as worse), the macro
+  # inputs' hold below the margin, and the counts of slew, capacitance,
+  # fanout and macro-pin slew misses.
   set verdict keep
   if {$round > 0} {
     set file [open [figures_file [expr {$round - 1}]]]
@@ -230,6 +251,13 @@ if {$step eq "measure"} {
       set new [dict get $::figures $class]
       if {$new < 0 && $new < $old - 0.0005} {
         lappend worse $class
+      }
+    }
+    if {[dict exists $before macro_hold]} {
+      set old [dict get $before macro_hold]
+      set new [dict get $::figures macro_hold]
+      if {$new < $::env(HOLD_SLACK_MARGIN) && $new < $old - 0.0005} {
+        lappend worse macro_hold
       }
     }
     foreach class {slew capacitance fanout macro_slew schedule clock_slew} {

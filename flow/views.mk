@@ -29,8 +29,11 @@ VIEWS_LIBS_typ_1p20V_25C = $(VIEWS_STDCELL)_typ_1p20V_25C.lib $(call views_sram,
 # The SRAM's fast view is characterized at -55 C, the cells' at -40 C
 VIEWS_LIBS_fast_1p32V_m40C = $(VIEWS_STDCELL)_fast_1p32V_m40C.lib $(call views_sram,fast_1p32V_m55C)
 
-VIEWS_FILES = srp.gds srp.lef srp.v srp_pg.v srp_func.sdc srp_shift.sdc \
-  $(foreach corner,$(VIEWS_CORNERS),srp_$(corner).lib srp_$(corner).spef)
+# Files are named after the level; the cell is srp at every level
+VIEWS_NAME = $(or $(LEVEL),srp)
+VIEWS_FILES = $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)_pg.v \
+  $(VIEWS_NAME)_func.sdc $(VIEWS_NAME)_shift.sdc \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(corner).lib $(VIEWS_NAME)_$(corner).spef)
 
 # Output load and input driver of the functional constraints, for the model check
 VIEWS_LOAD = 0.020
@@ -44,21 +47,21 @@ VIEWS_TOLERANCE = 0.050
 views: $(VIEWS_DIR)/manifest.sha256
 
 # Layout and constraints
-$(VIEWS_DIR)/srp.gds: $(VIEWS_RESULTS)/6_final.gds
+$(VIEWS_DIR)/$(VIEWS_NAME).gds: $(VIEWS_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/srp_func.sdc $(VIEWS_DIR)/srp_shift.sdc: $(VIEWS_DIR)/%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc: $(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: constraints/srp_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Abstract and netlists
-$(VIEWS_DIR)/srp.lef $(VIEWS_DIR)/srp.v $(VIEWS_DIR)/srp_pg.v &: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_SCRIPT)
+$(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_pg.v &: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_SCRIPT)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	VIEWS_STEP=layout VIEWS_DB=$< VIEWS_LEF=$(VIEWS_DIR)/srp.lef \
-	  VIEWS_NETLIST=$(VIEWS_DIR)/srp.v VIEWS_PG_NETLIST=$(VIEWS_DIR)/srp_pg.v \
+	VIEWS_STEP=layout VIEWS_DB=$< VIEWS_LEF=$(VIEWS_DIR)/$(VIEWS_NAME).lef \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/$(VIEWS_NAME).v VIEWS_PG_NETLIST=$(VIEWS_DIR)/$(VIEWS_NAME)_pg.v \
 	  $(OPENROAD) $(VIEWS_SCRIPT) > $(VIEWS_WORK)/layout.log 2>&1 || \
-	  { tail -n 20 $(VIEWS_WORK)/layout.log; rm -f $(VIEWS_DIR)/srp.lef $(VIEWS_DIR)/srp.v $(VIEWS_DIR)/srp_pg.v; exit 1; }
+	  { tail -n 20 $(VIEWS_WORK)/layout.log; rm -f $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_pg.v; exit 1; }
 	@grep '^views:' $(VIEWS_WORK)/layout.log
 
 # The functional constraints set a driving cell on every input, the clock
@@ -73,7 +76,7 @@ $(VIEWS_WORK)/srp_func_model.sdc: constraints/srp_func.sdc
 	mv $@.partial $@
 
 # Parasitics, one corner a session
-$(VIEWS_DIR)/srp_%.spef: $(VIEWS_RESULTS)/6_final.odb \
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_RESULTS)/6_final.odb \
   $(if $(VIEWS_PARASITICS),$(VIEWS_PARASITICS)/%.spef,$(wildcard $(VIEWS_RESULTS)/6_final.spef)) $(VIEWS_SCRIPT)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(if $(VIEWS_PARASITICS),grep -q "$$(sha256sum < $< | cut -c1-64)" $(VIEWS_PARASITICS)/../report.json || \
@@ -87,10 +90,10 @@ $(VIEWS_DIR)/srp_%.spef: $(VIEWS_RESULTS)/6_final.odb \
 # The block's own port timing at each corner, flat, with the functional
 # constraints and that corner's parasitics, and the input slews that the
 # constraints' driving cell makes
-$(VIEWS_WORK)/flat_%.txt $(VIEWS_WORK)/slews_%.sdc: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_DIR)/srp_%.spef \
+$(VIEWS_WORK)/flat_%.txt $(VIEWS_WORK)/slews_%.sdc: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef \
   constraints/srp_func.sdc $(VIEWS_SCRIPT)
 	@mkdir -p $(VIEWS_WORK)
-	VIEWS_STEP=flat VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_DB=$< VIEWS_SPEF=$(VIEWS_DIR)/srp_$*.spef \
+	VIEWS_STEP=flat VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_DB=$< VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_$*.spef \
 	  VIEWS_SDC=constraints/srp_func.sdc VIEWS_FIGURES=$(VIEWS_WORK)/flat_$*.partial \
 	  VIEWS_SLEWS=$(VIEWS_WORK)/slews_$*.sdc $(OPENROAD) $(VIEWS_SCRIPT) > $(VIEWS_WORK)/flat_$*.log 2>&1 || \
 	  { tail -n 20 $(VIEWS_WORK)/flat_$*.log; rm -f $(VIEWS_WORK)/flat_$*.partial $(VIEWS_WORK)/slews_$*.sdc; exit 1; }
@@ -101,9 +104,9 @@ $(VIEWS_WORK)/flat_%.txt $(VIEWS_WORK)/slews_%.sdc: $(VIEWS_RESULTS)/6_final.odb
 .SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/slews_$(corner).sdc)
 
 # Timing model, one corner a session, with only that corner's Liberty loaded
-$(VIEWS_DIR)/srp_%.lib: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_DIR)/srp_%.spef $(VIEWS_WORK)/srp_func_model.sdc \
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_WORK)/srp_func_model.sdc \
   $(VIEWS_WORK)/slews_%.sdc $(VIEWS_SCRIPT)
-	VIEWS_STEP=timing VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_DB=$< VIEWS_SPEF=$(VIEWS_DIR)/srp_$*.spef \
+	VIEWS_STEP=timing VIEWS_CORNER=$* VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_DB=$< VIEWS_SPEF=$(VIEWS_DIR)/$(VIEWS_NAME)_$*.spef \
 	  VIEWS_SDC=$(VIEWS_WORK)/srp_func_model.sdc VIEWS_SLEWS=$(VIEWS_WORK)/slews_$*.sdc VIEWS_LIBERTY=$@ \
 	  $(OPENROAD) $(VIEWS_SCRIPT) > $(VIEWS_WORK)/timing_$*.log 2>&1 || \
 	  { tail -n 20 $(VIEWS_WORK)/timing_$*.log; rm -f $@; exit 1; }
@@ -116,13 +119,13 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval export VIEWS_LIBS_$(corner)))
 # (model, its corner's Liberty files, corner)
 views_check = VIEWS_STEP=check VIEWS_LIBERTY=$(1) VIEWS_LIBS="$(2)" VIEWS_LOAD=$(VIEWS_LOAD) \
   VIEWS_DRIVER="$(VIEWS_DRIVER)" VIEWS_FLAT=$(VIEWS_WORK)/flat_$(3).txt VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) \
-  VIEWS_NETLIST=$(VIEWS_DIR)/srp.v VIEWS_PG_NETLIST=$(VIEWS_DIR)/srp_pg.v
-$(VIEWS_WORK)/models.checked: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/srp_$(corner).lib $(VIEWS_WORK)/flat_$(corner).txt) \
-  $(VIEWS_DIR)/srp.v $(VIEWS_DIR)/srp_pg.v $(VIEWS_SCRIPT)
+  VIEWS_NETLIST=$(VIEWS_DIR)/$(VIEWS_NAME).v VIEWS_PG_NETLIST=$(VIEWS_DIR)/$(VIEWS_NAME)_pg.v
+$(VIEWS_WORK)/models.checked: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib $(VIEWS_WORK)/flat_$(corner).txt) \
+  $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_pg.v $(VIEWS_SCRIPT)
 	@rm -f $@
 	@slower=""; failed=0; \
 	for corner in $(VIEWS_CORNERS); do \
-	  $(call views_check,$(VIEWS_DIR)/srp_$$corner.lib,$$(printenv VIEWS_LIBS_$$corner),$$corner) \
+	  $(call views_check,$(VIEWS_DIR)/$(VIEWS_NAME)_$$corner.lib,$$(printenv VIEWS_LIBS_$$corner),$$corner) \
 	    VIEWS_FIGURES=$(VIEWS_WORK)/arcs_$$corner.txt VIEWS_SLOWER=$$slower \
 	    $(VIEWS_STA) $(VIEWS_SCRIPT) > $(VIEWS_WORK)/check_$$corner.log 2>&1; \
 	  status=$$?; \
@@ -147,18 +150,18 @@ $(VIEWS_DIR)/manifest.sha256: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_
 views_fast = $(lastword $(VIEWS_CORNERS))
 views_slow = $(firstword $(VIEWS_CORNERS))
 .PHONY: views-cases
-views-cases: $(VIEWS_DIR)/srp.v $(VIEWS_DIR)/srp_pg.v \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/srp_$(corner).lib $(VIEWS_WORK)/flat_$(corner).txt)
+views-cases: $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_pg.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(corner).lib $(VIEWS_WORK)/flat_$(corner).txt)
 	@mkdir -p $(VIEWS_WORK)/case
-	$(call views_check,$(VIEWS_DIR)/srp_$(views_fast).lib,$(VIEWS_LIBS_$(views_fast)),$(views_fast)) \
+	$(call views_check,$(VIEWS_DIR)/$(VIEWS_NAME)_$(views_fast).lib,$(VIEWS_LIBS_$(views_fast)),$(views_fast)) \
 	  VIEWS_FIGURES=$(VIEWS_WORK)/case/arcs_fast.txt $(VIEWS_STA) $(VIEWS_SCRIPT) > $(VIEWS_WORK)/case/fast.log 2>&1
-	! $(call views_check,$(VIEWS_DIR)/srp_$(views_slow).lib,$(VIEWS_LIBS_$(views_fast)),$(views_fast)) \
+	! $(call views_check,$(VIEWS_DIR)/$(VIEWS_NAME)_$(views_slow).lib,$(VIEWS_LIBS_$(views_fast)),$(views_fast)) \
 	  VIEWS_FIGURES=$(VIEWS_WORK)/case/arcs_slow_as_fast.txt VIEWS_SLOWER=$(VIEWS_WORK)/case/arcs_fast.txt \
 	  $(VIEWS_STA) $(VIEWS_SCRIPT) > $(VIEWS_WORK)/case/slow_as_fast.log 2>&1
 	grep 'not shorter than at the slower corner' $(VIEWS_WORK)/case/slow_as_fast.log
-	awk -f tests/cases/views_setup_late.awk $(VIEWS_DIR)/srp_$(views_fast).lib > $(VIEWS_WORK)/case/srp_$(views_fast).lib
-	! cmp -s $(VIEWS_DIR)/srp_$(views_fast).lib $(VIEWS_WORK)/case/srp_$(views_fast).lib
-	! $(call views_check,$(VIEWS_WORK)/case/srp_$(views_fast).lib,$(VIEWS_LIBS_$(views_fast)),$(views_fast)) \
+	awk -f tests/cases/views_setup_late.awk $(VIEWS_DIR)/$(VIEWS_NAME)_$(views_fast).lib > $(VIEWS_WORK)/case/$(VIEWS_NAME)_$(views_fast).lib
+	! cmp -s $(VIEWS_DIR)/$(VIEWS_NAME)_$(views_fast).lib $(VIEWS_WORK)/case/$(VIEWS_NAME)_$(views_fast).lib
+	! $(call views_check,$(VIEWS_WORK)/case/$(VIEWS_NAME)_$(views_fast).lib,$(VIEWS_LIBS_$(views_fast)),$(views_fast)) \
 	  VIEWS_FIGURES=$(VIEWS_WORK)/case/arcs_setup_late.txt $(VIEWS_STA) $(VIEWS_SCRIPT) > $(VIEWS_WORK)/case/setup_late.log 2>&1
 	grep 'clu_valid' $(VIEWS_WORK)/case/setup_late.log
 	grep 'differ from the flat timing by more than' $(VIEWS_WORK)/case/setup_late.log

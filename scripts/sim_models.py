@@ -61,7 +61,9 @@ def cell_models(build):
 
 def sram_models():
     folder = kit_root() / "sg13g2_sram" / "verilog"
+    # both levels' masters: the base's banks and FIFO, srp256's banks
     files = [folder / "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+             folder / "RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
              folder / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
     for path in files:
         if not path.is_file():
