@@ -119,28 +119,37 @@ power-report:
 	$(CHECK_PYTHON) scripts/power_report.py --table $(POWER_TABLE) $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
 	  $(if $(POWER_LIMIT_MW),--limit-mw $(POWER_LIMIT_MW)) --report $(CHECK_REPORTS)/power_report.rpt
 
+# The level as the integration scripts take it (flow/levels)
+INTEGRATION_LEVEL_ENV = INTEGRATION_LEVEL=$(or $(LEVEL),srp) INTEGRATION_LEVEL_BUILD=$(CHECK_LEVEL_BUILD) \
+  INTEGRATION_MACROS="$(CHECK_MACROS)" INTEGRATION_SRAM_PLAN=$(SRP_SRAM_OFFSET)
+
+# Release documents go to doc/ under the base's names, and under names that
+# end in the level's for a derivative (doc/integration-srp256.rst)
+RELEASE_SUFFIX = $(if $(filter-out srp,$(or $(LEVEL),srp)),-$(LEVEL))
+
 # The skew schedule and hold-cell report of a release, copied from its own
 # checks into doc/
 .PHONY: release-reports
 release-reports: $(CHECK_REPORTS)/skew_schedule.rst $(CHECK_REPORTS)/hold_report.rpt
-	cp $(CHECK_REPORTS)/skew_schedule.rst doc/skew_schedule.rst
-	cp $(CHECK_REPORTS)/hold_report.rpt doc/hold_report.rpt
+	cp $(CHECK_REPORTS)/skew_schedule.rst doc/skew_schedule$(RELEASE_SUFFIX).rst
+	cp $(CHECK_REPORTS)/hold_report.rpt doc/hold_report$(RELEASE_SUFFIX).rpt
 
-# Integration notes of a release from its build: the final database, sign-off's
-# report, layout and extraction, the project's reports and the views, e.g.
-#   make integration-notes INTEGRATION_RUN="run 19" RELEASE=1.2
+# Integration notes of a release from its level's build: the final database,
+# sign-off's report, layout and extraction, the project's reports and the views, e.g.
+#   make integration-notes INTEGRATION_RUN="run 19" RELEASE=1.2 [LEVEL=srp256]
 # The run and release have no default and are taken from the command line only,
 # since a name left over in the environment would go into the notes unseen. The
-# notes reach doc/ only when every figure supports them.
-INTEGRATION_FROM ?= build
-INTEGRATION_BUILD ?= build/integration
-INTEGRATION_NOTES ?= doc/integration.rst
+# notes reach doc/ only when every figure supports them. INTEGRATION_FROM is
+# laid out as the level's build folder: flow/, signoff/$(LEVEL)/, reports/ and views/.
+INTEGRATION_FROM ?= $(CHECK_LEVEL_BUILD)
+INTEGRATION_BUILD ?= $(CHECK_LEVEL_BUILD)/integration
+INTEGRATION_NOTES ?= doc/integration$(RELEASE_SUFFIX).rst
 .PHONY: integration-notes
 integration-notes:
 	$(if $(filter command line,$(origin INTEGRATION_RUN)),,$(error INTEGRATION_RUN must name the run on the command line, for example INTEGRATION_RUN="run 19"))
 	$(if $(filter command line,$(origin RELEASE)),,$(error RELEASE must name the release on the command line, for example RELEASE=1.2))
 	rm -rf $(INTEGRATION_BUILD)
-	FLOW_HOME=$(FLOW_HOME) scripts/integration/run_all.sh $(INTEGRATION_FROM) $(INTEGRATION_BUILD) \
+	FLOW_HOME=$(FLOW_HOME) $(INTEGRATION_LEVEL_ENV) scripts/integration/run_all.sh $(INTEGRATION_FROM) $(INTEGRATION_BUILD) \
 	  "$(INTEGRATION_RUN)" "$(RELEASE)"
 	cp $(INTEGRATION_BUILD)/integration.rst $(INTEGRATION_NOTES)
 
@@ -238,20 +247,31 @@ own-checks-cases:
 	  test $$? -eq 1 && test -s $(CASE_BUILD)/integration_sram_late.rst
 	grep -q "^fill: CHECK SRAM group at -1.1 ns is outside the schedule's 0.15 ns" $(CASE_BUILD)/integration_sram_late.log
 	test "$$(grep -c '^fill: CHECK' $(CASE_BUILD)/integration_sram_late.log)" -eq 1
+	$(CHECK_PYTHON) scripts/integration/fill.py tests/cases/integration_level_bad.json "run 0" 0.0 \
+	  $(CASE_BUILD)/integration_level_bad.rst > $(CASE_BUILD)/integration_level_bad.log; \
+	  test $$? -eq 1 && test -s $(CASE_BUILD)/integration_level_bad.rst
+	for check in "doc/spec.rst has no section Derivative srp512 " "no wrapper rtl/srp_sram_2p2048x32.sv " \
+	  "fifo macros have tied pin counts \[256, 258\]" "tied SRAM pins differ from the table: " \
+	  "2,560 wrapper ties and the A_DIN ties do not add up to 2,600" "sram_early planned at 0.2 ns" \
+	  "the short VDD pieces are not all west " "sign-off fed VDD at 677 points, .* at 650$$" \
+	  "the chip's VSS straps do not all cross "; do \
+	  grep -q "^fill: CHECK $$check" $(CASE_BUILD)/integration_level_bad.log || { echo "fill: no CHECK '$$check'"; exit 1; }; \
+	done
 	run=$(CASE_BUILD)/integration_stale; \
 	for file in flow/results/ihp-sg13g2/srp/base_eco/6_final.odb flow/results/ihp-sg13g2/srp/base_eco/6_final.v \
-	  signoff/srp/layout/final.odb reports/clock_report.rpt reports/skew_schedule.rst reports/scan_flush.rpt \
-	  reports/top_metal2.rpt; do \
+	  signoff/$(or $(LEVEL),srp)/layout/final.odb reports/clock_report.rpt reports/skew_schedule.rst \
+	  reports/scan_flush.rpt reports/top_metal2.rpt; do \
 	  mkdir -p $$run/$$(dirname $$file) && echo "$$file after a later ECO round" > $$run/$$file || exit 1; \
 	done; \
 	hash=$$(echo "6_final.odb that sign-off read" | sha256sum | cut -c1-64); \
-	echo "{\"inputs\": {\"build/flow/results/ihp-sg13g2/srp/base_eco/6_final.odb\": \"$$hash\"}}" \
-	  > $$run/signoff/srp/report.json; \
-	FLOW_HOME=$(FLOW_HOME) scripts/integration/run_all.sh $$run $(CASE_BUILD)/integration_stale_notes "run 0" 0.0 \
+	echo "{\"inputs\": {\"$(CHECK_LEVEL_BUILD)/flow/results/ihp-sg13g2/srp/base_eco/6_final.odb\": \"$$hash\"}}" \
+	  > $$run/signoff/$(or $(LEVEL),srp)/report.json; \
+	FLOW_HOME=$(FLOW_HOME) $(INTEGRATION_LEVEL_ENV) scripts/integration/run_all.sh $$run \
+	  $(CASE_BUILD)/integration_stale_notes "run 0" 0.0 \
 	  > $(CASE_BUILD)/integration_stale.log; \
 	test $$? -eq 1 && grep -q "^run_all: report.json was not made from $$run/.*/6_final.odb" $(CASE_BUILD)/integration_stale.log
 	rm $(CASE_BUILD)/integration_stale/reports/top_metal2.rpt
-	FLOW_HOME=$(FLOW_HOME) scripts/integration/run_all.sh $(CASE_BUILD)/integration_stale \
+	FLOW_HOME=$(FLOW_HOME) $(INTEGRATION_LEVEL_ENV) scripts/integration/run_all.sh $(CASE_BUILD)/integration_stale \
 	  $(CASE_BUILD)/integration_missing_notes "run 0" 0.0 > $(CASE_BUILD)/integration_missing.log; \
 	  test $$? -eq 1 && grep -q "^run_all: missing .*/reports/top_metal2.rpt" $(CASE_BUILD)/integration_missing.log
 	@echo "every check failed on its case, as it must"

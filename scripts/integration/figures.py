@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Hand-off figures of one srp run for the integration notes, from sign-off's report.json, the project's
 reports, and the layout, abstract, arrival and scan tables that run_all.sh writes to WORK_DIR.
-usage: figures.py RUN_DIR WORK_DIR"""
+usage: figures.py RUN_DIR WORK_DIR
+The level's settings come from the environment, as run_all.sh has them: INTEGRATION_LEVEL,
+INTEGRATION_LEVEL_BUILD, INTEGRATION_MACROS and INTEGRATION_SRAM_PLAN."""
 import json
+import os
 import re
 import statistics
 import sys
@@ -23,14 +26,26 @@ def need(path):
 def section(title):
     print(f"\n== {title}")
 
+# Level settings
+level = os.environ["INTEGRATION_LEVEL"]
+level_macros = os.environ["INTEGRATION_MACROS"].split()
+values["level"] = level
+values["level_build"] = os.environ["INTEGRATION_LEVEL_BUILD"]
+values["level_macros"] = level_macros
+values["sram_plan"] = f"{float(os.environ['INTEGRATION_SRAM_PLAN']):g}"
+section("level")
+print(f"level {level} build {values['level_build']} macros {level_macros} sram_early plan {values['sram_plan']} ns")
+signoff = run / "signoff" / level
+
 # Sign-off
-report_path = run / "signoff/srp/report.json"
+report_path = signoff / "report.json"
 if need(report_path):
     report = json.load(open(report_path))
     figures = report["figures"]
     section("sign-off")
     print(f"verdict {report['verdict']} release {report['release']} not_run {report.get('not_run')}")
-    odb_hash = report["inputs"].get("build/flow/results/ihp-sg13g2/srp/base_eco/6_final.odb")
+    odb_hash = [digest for name, digest in report["inputs"].items()
+                if name.endswith("flow/results/ihp-sg13g2/srp/base_eco/6_final.odb")]
     print(f"odb sha256 in report.json {odb_hash}")
     for key in ["die_width_um", "die_height_um", "registers", "power_mw", "setup_slack_ns", "hold_slack_ns",
                 "ir_drop_mv", "ir_drop_pct", "port_skew_ns", "clock_skew_ns", "clock_latency_ns"]:
@@ -138,6 +153,14 @@ if need(layout):
         values[f"{edge}_layer"] = ", ".join(layers)
         values[f"{edge}_from"] = f"{min(along):.1f}"
         values[f"{edge}_to"] = f"{max(along):.1f}"
+    for port in ("smp_time", "clu_data"):
+        bits = [int(match.group(1)) for pins in edges.values() for pin in pins
+                if (match := re.fullmatch(rf"{port}\[(\d+)\]", pin[0]))]
+        if bits:
+            print(f"{port}[{max(bits)}:{min(bits)}]")
+            values[f"range_{port}"] = f"{max(bits)}:{min(bits)}"
+        else:
+            failures.append(f"no {port} pins in {layout}")
     for name, layer, x, y in sorted(edges.get("south", [])):
         if name.startswith("clk_"):
             print(f"clock pin {name} {layer} x {x:.1f}")
@@ -213,6 +236,64 @@ if need(layout):
     print(f"A_DIN bits tied {values['data_tie_bits']}")
     values["data_ties"] = data
 
+    # Masters by group, against the level's list
+    section("SRAM masters")
+    group_masters = defaultdict(list)
+    for line in lines:
+        if line.startswith("macro "):
+            words = line.split()
+            group_masters["fifo" if "out_fifo" in words[1] else "banks"].append(words[2])
+    for group in ("banks", "fifo"):
+        masters_found = sorted(set(group_masters[group]))
+        print(f"{group} {len(group_masters[group])} {masters_found}")
+        values[f"{group}_macros"] = len(group_masters[group])
+        values[f"{group}_master"] = " ".join(masters_found)
+    found = sorted({master for group in group_masters.values() for master in group})
+    if found != sorted(set(level_macros)):
+        failures.append(f"the layout's SRAM masters {found} are not level {level}'s {level_macros}")
+
+    # Every input of a tied group is tied to the table's value, and no other input but A_DIN is tied
+    section("tied SRAM pins against the table")
+    table = {"A_DLY": "tiehi", "B_DLY": "tiehi", "A_REN": "tielo", "A_BM": "tiehi", "B_WEN": "tielo",
+             "B_DIN": "tielo", "B_BM": "tielo", "A_BIST_*": "tielo", "B_BIST_*": "tielo"}
+    tied_by_macro = {}
+    for line in lines:
+        words = line.split()
+        if words[0] == "macro_tied":
+            tied_by_macro[words[1]] = dict(zip(words[2::2], map(int, words[3::2])))
+    mismatches = []
+    group_ties = defaultdict(set)
+    for line in lines:
+        words = line.split()
+        if words[0] != "macro_inputs":
+            continue
+        instance = words[1]
+        tied = tied_by_macro.get(instance, {})
+        total = 0
+        for base, count in zip(words[2::2], map(int, words[3::2])):
+            cell = next((cell for group, cell in table.items()
+                         if base == group or group.endswith("*") and base.startswith(group[:-1])), None)
+            tied_here = {name.split("=")[1]: number for name, number in tied.items() if name.split("=")[0] == base}
+            if cell is not None and tied_here != {f"sg13g2_{cell}": count}:
+                mismatches.append(f"{instance} {base} {count} inputs tied {tied_here or 'nowhere'}")
+            if cell is None and tied_here and base != "A_DIN":
+                mismatches.append(f"{instance} {base} tied {tied_here}, not in the table")
+            if cell is not None:
+                total += count
+        group_ties["fifo" if "out_fifo" in instance else "banks"].add(total)
+    if not tied_by_macro or len(group_ties["banks"]) + len(group_ties["fifo"]) == 0:
+        failures.append(f"no macro_inputs lines in {layout}")
+    for mismatch in mismatches:
+        print(f"  {mismatch}")
+    values["tie_table_mismatches"] = mismatches
+    for group in ("banks", "fifo"):
+        print(f"{group} wrapper ties per macro {sorted(group_ties[group])}")
+        values[f"{group}_wrapper_ties"] = sorted(group_ties[group])
+
+    # Macro outlines, for the supply pieces beside them
+    values["macro_x_min"] = min((float(line.split()[2]) for line in lines if line.startswith("macro_box ")),
+                                default=None)
+
 # Supply pins: layout and abstract
 section("supply pins")
 if need(layout):
@@ -247,6 +328,30 @@ if need(layout):
                   f"y {min(s[2] for s in full):.2f} to {max(s[4] for s in full):.2f}")
         for s in short:
             print(f"  short {s[0]} x {(s[1] + s[3]) / 2:.2f} y {s[2]:.2f} to {s[4]:.2f}")
+        if short and values.get("macro_x_min") is not None:
+            values[f"{net}_short_west"] = all(s[3] <= values["macro_x_min"] for s in short)
+
+        # Chip straps 10 um wide, one per net every 100 um, VDD from y = 50 um and VSS from 100 um,
+        # crossed with the TopMetal1 pins as scripts/power_sources.py does for the [power] table
+        first = {"VDD": 50.0, "VSS": 100.0}.get(net)
+        pins = [s for s in shapes if s[0] == "TopMetal1"]
+        if first is not None and pins:
+            rows = []
+            points = 0
+            y = first
+            while y - 5.0 < max(s[4] for s in pins):
+                crossings = sum(1 for s in pins if max(y - 5.0, s[2]) < min(y + 5.0, s[4]))
+                if crossings:
+                    rows.append(round((y - first) / 100.0))
+                    points += crossings
+                y += 100.0
+            if not rows:
+                failures.append(f"no chip strap crosses a {net} pin")
+                continue
+            print(f"  chip straps at rows {rows[0]} to {rows[-1]}, {len(rows)} straps, {points} crossings")
+            values[f"{net}_rows"] = len(rows)
+            values[f"{net}_row_last"] = rows[-1] if rows == list(range(len(rows))) else None
+            values[f"{net}_feed_points"] = str(points)
 lef = work / "srp.lef"
 if need(lef):
     text = lef.read_text()
@@ -348,7 +453,7 @@ if need(trace):
 
 # Output and input pin capacitance of the port nets from the slow extraction
 section("port net wire capacitance, slow extraction")
-spef = run / "signoff/srp/parasitics/slow_1p08V_125C.spef"
+spef = signoff / "parasitics/slow_1p08V_125C.spef"
 if need(spef):
     names = {}
     unit = 1.0
@@ -393,14 +498,14 @@ for corner in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"):
         else:
             print(f"{corner} no {log}")
 
-views_spef = run / "views/base/srp_slow_1p08V_125C.spef"
-signoff_spef = run / "signoff/srp/parasitics/slow_1p08V_125C.spef"
+views_spef = run / f"views/base/{level}_slow_1p08V_125C.spef"
+signoff_spef = signoff / "parasitics/slow_1p08V_125C.spef"
 if views_spef.is_file() and signoff_spef.is_file():
     import filecmp
     same = filecmp.cmp(views_spef, signoff_spef, shallow=False)
     print(f"views slow SPEF is sign-off's extraction: {same}")
     values["views_spef_signoff"] = "yes" if same else "no"
-model = run / "views/base/srp_slow_1p08V_125C.lib"
+model = run / f"views/base/{level}_slow_1p08V_125C.lib"
 if model.is_file():
     text = model.read_text()
     for port in ("scan_in[4]", "out_valid"):

@@ -6,6 +6,7 @@ earlier run when the run's own views are not built; those tables then name that 
 Every CHECK line names a statement that the figures do not support as written, and any of them
 makes the exit status 1, after the notes are written."""
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -28,12 +29,50 @@ def need(keys, source=values):
         problems.append(f"missing values: {', '.join(missing)}")
     return not missing
 
+
+def words(number):
+    names = ("no one two three four five six seven eight nine ten eleven twelve thirteen fourteen fifteen "
+             "sixteen seventeen eighteen nineteen twenty").split()
+    return names[number] if 0 <= number < len(names) else f"{number:,}"
+
 v = dict(values)
 v["run"] = run
 v["release"] = release
 v["run_long"] = f"{run}, the release {release} database"
 v["generator"] = (here / "run_all.sh").relative_to(root)
 v["template"] = (here / "integration.rst.tmpl").relative_to(root)
+
+# Level: the views' file names, the build folder and the SRAM masters. The cell is srp at every level.
+need(["level", "level_build", "sram_plan", "banks_master", "fifo_master", "banks_macros", "fifo_macros",
+      "range_smp_time", "range_clu_data"])
+level = values.get("level", "?")
+base = level == "srp"
+v["title"] = "SRP integration notes" if base else f"SRP integration notes, derivative {level}"
+v["title_rule"] = "#" * len(v["title"])
+# A make command with its level stays on one line (the \x00 becomes a space after wrapping)
+v["make_level"] = "" if base else f"\x00LEVEL={level}"
+v["level_clause"] = "" if base else f"'s derivative ``{level}``"
+macros = values.get("banks_macros", 0) + values.get("fifo_macros", 0)
+v["sram_count_words"] = words(macros)
+v["sram_clock_pins_words"] = words(2 * macros)
+v["bank_count_words"] = words(values.get("banks_macros", 0))
+bank_master = values.get("banks_master", "?")
+fifo_master = values.get("fifo_master", "?")
+v["level_sentence"] = ""
+if bank_master != fifo_master:
+    v["level_sentence"] += (f" They are {words(values.get('banks_macros', 0))} ``{bank_master}`` banks and,"
+                            f" in the output FIFO, {words(values.get('fifo_macros', 0))} ``{fifo_master}``.")
+if not base:
+    v["level_sentence"] += (f" The view files are named after the level, ``{level}``, but the cell in them is"
+                            " ``srp``, as in the base, so a chip that uses both levels must rename one.")
+for key, suffix in (("gds", ".gds"), ("lef", ".lef"), ("v", ".v"), ("pg_v", "_pg.v"), ("lib", "_<corner>.lib"),
+                    ("spef", "_<corner>.spef"), ("func_sdc", "_func.sdc"), ("shift_sdc", "_shift.sdc")):
+    v[f"view_{key}"] = f"``{level}{suffix}``"
+v["history_database"] = "the run 11 database" if base else "the base's run 11 database"
+v["spec_clock_section"] = "Clock tree and skew schedule" if base else f"Derivative {level}"
+spec = (root / "doc/spec.rst").read_text() if (root / "doc/spec.rst").is_file() else ""
+if not re.search(rf"^{re.escape(v['spec_clock_section'])}\n[=-]+$", spec, re.M):
+    problems.append(f"doc/spec.rst has no section {v['spec_clock_section']} for the SRAM clock plan")
 
 # Sign-off verdict
 if values.get("verdict") == "PASS":
@@ -51,10 +90,18 @@ masters = set(values.get("clock_port_masters", []))
 distances = values.get("clock_port_distances", [])
 if len(masters) == 1 and len(distances) == 3:
     v["clock_port_master"] = masters.pop()
-    if any(abs(distance - 11.0) > 1.0 for distance in distances):
-        problems.append(f"clock port buffers at {distances} um from the pin centre: the text says 10 um inside the pin")
+    # The flow puts each buffer 10 um inside its pin; where the pins stand
+    # close together, legalization moves the buffers further
+    if all(abs(distance - 11.0) <= 1.0 for distance in distances):
+        v["clock_port_place"] = "placed 10 um\ninside its pin"
+    elif max(distances) <= 30.0:
+        v["clock_port_place"] = f"placed\nbeside its pin, at most {max(distances):.1f} um from its centre,"
+    else:
+        v["clock_port_place"] = "?"
+        problems.append(f"clock port buffers at {distances} um from the pin centre: the text says beside the pin")
 else:
     v["clock_port_master"] = "?"
+    v["clock_port_place"] = "?"
     problems.append(f"clock port buffers: masters {masters}, distances {distances}")
 if values.get("port_cell_exceptions") or values.get("clock_port_exceptions"):
     problems.append("some data port has not exactly one dont_touch buffer: see figures.txt, port cells")
@@ -70,8 +117,36 @@ for layer in ("TopMetal1", "TopMetal2"):
         problems.append(f"sign-off has signal wire on {layer}: {values.get(f'wire_{layer}')}")
 if values.get("top_metal2") != "none":
     problems.append("the TopMetal2 report does not say the GDS is clear")
-if values.get("wrapper_ties") != [256] or sorted(set(values.get("data_ties", []))) != [0, 2]:
-    problems.append(f"tied SRAM pins per macro: wrapper {values.get('wrapper_ties')}, data {values.get('data_ties')}")
+# Tied SRAM pins: each group's wrapper, named after its master, and one count per group
+wrappers = {}
+for group in ("banks", "fifo"):
+    master = values.get(f"{group}_master", "?")
+    match = re.fullmatch(r"RM_IHPSG13_2P_(\d+x\d+)_c2_bm_bist", master)
+    wrappers[group] = f"srp_sram_2p{match.group(1)}" if match else "?"
+    source = root / "rtl" / f"{wrappers[group]}.sv"
+    if not source.is_file() or master not in source.read_text():
+        problems.append(f"no wrapper rtl/{wrappers[group]}.sv of {master}")
+    if len(values.get(f"{group}_wrapper_ties", [])) != 1:
+        problems.append(f"{group} macros have tied pin counts {values.get(f'{group}_wrapper_ties')}, the text gives one")
+if values.get("tie_table_mismatches") != []:
+    problems.append(f"tied SRAM pins differ from the table: {values.get('tie_table_mismatches')}")
+if sorted(set(values.get("data_ties", []))) != [0, 2]:
+    problems.append(f"A_DIN ties per macro are {values.get('data_ties')}")
+bank_ties = (values.get("banks_wrapper_ties") or [0])[0]
+fifo_ties = (values.get("fifo_wrapper_ties") or [0])[0]
+wrapper_total = values.get("banks_macros", 0) * bank_ties + values.get("fifo_macros", 0) * fifo_ties
+if f"{wrapper_total + sum(values.get('data_ties', [])):,}" != values.get("tied_total"):
+    problems.append(f"{wrapper_total:,} wrapper ties and the A_DIN ties do not add up to {values.get('tied_total')}")
+if bank_master == fifo_master and bank_ties == fifo_ties:
+    v["tied_sentence"] = (f"Each ``{bank_master}`` is used with port A for writes and port B for reads, through the "
+                          f"wrapper ``{wrappers['banks']}``. The pins below are tied in the wrapper, {bank_ties} per "
+                          f"macro and {wrapper_total:,} in all, and none of them reaches a block pin.")
+else:
+    v["tied_sentence"] = (f"Each bank macro (``{bank_master}``) and each FIFO macro (``{fifo_master}``) is used with "
+                          f"port A for writes and port B for reads, through the wrappers ``{wrappers['banks']}`` and "
+                          f"``{wrappers['fifo']}``. The pins below are tied in the wrappers, {bank_ties} per bank "
+                          f"macro and {fifo_ties} per FIFO macro, {wrapper_total:,} in all, and none of them reaches "
+                          "a block pin.")
 if values.get("data_tie_bits") != ["A_DIN[30]=sg13g2_tielo", "A_DIN[31]=sg13g2_tielo"]:
     problems.append(f"tied A_DIN bits are {values.get('data_tie_bits')}, the text says A_DIN[31:30] low")
 if values.get("abstract_VDD_shapes") != values.get("layout_VDD_shapes") or \
@@ -108,7 +183,11 @@ if need(["schedule_ring_shift", "schedule_sram_early", "register_root_delays"]):
     v["ring_shift_side"] = "after" if ring >= 0 else "before"
     sram = float(values["schedule_sram_early"])
     v["sram_early_abs"] = f"{abs(sram):.3f}"
-    if abs(sram + 1.3) > 0.15:
+    plan = float(values.get("sram_plan", "nan"))
+    v["sram_plan_abs"] = f"{abs(plan):g}"
+    if plan >= 0:
+        problems.append(f"sram_early planned at {plan} ns: the text says before the register mean")
+    if not abs(sram - plan) <= 0.15:
         problems.append(f"SRAM group at {sram} ns is outside the schedule's 0.15 ns: the text says within")
     delays = int(values["register_root_delays"])
     if delays > 0:
@@ -149,12 +228,23 @@ if values.get("scan_flush") != "PASS":
     problems.append("the scan flush report does not pass: the text says the counts agree with it")
 
 # Power
-if need(["VDD_short", "power_mw", "ir_VDD_mv", "ir_VSS_mv"]):
+if need(["VDD_short", "power_mw", "ir_VDD_mv", "ir_VSS_mv", "die_width", "VDD_rows", "VDD_row_last",
+         "VSS_row_last", "VDD_feed_points", "VSS_feed_points"]):
     v["VDD_short_words"] = {0: "No", 1: "One", 2: "Two", 3: "Three", 4: "Four"}.get(int(values["VDD_short"]),
                                                                                     values["VDD_short"])
+    if values["VDD_short"] != "0" and not values.get("VDD_short_west"):
+        problems.append("the short VDD pieces are not all west of the macros: the text says so")
+    for rail in ("VDD", "VSS"):
+        if values[f"{rail}_row_last"] is None:
+            problems.append(f"the chip's {rail} straps do not all cross the block: the text gives one row each")
+        if values[f"{rail}_feed_points"] != values.get(f"ir_{rail}_points"):
+            problems.append(f"sign-off fed {rail} at {values.get(f'ir_{rail}_points')} points, the straps of the "
+                            f"text cross the pins at {values[f'{rail}_feed_points']}")
+    # Each VDD strap carries its share of the current across the die from both ends
     current = float(values["power_mw"]) / 1.2
-    strap = current / 23
-    resistance = 0.011 * 1766.4 / 10
+    strap = current / values["VDD_rows"]
+    resistance = 0.011 * float(values["die_width"]) / 10
+    v["die_width_round"] = f"{float(values['die_width']):.0f}"
     v["strap_ma"] = f"{strap:.1f}"
     v["strap_mv"] = f"{strap * resistance / 8:.1f}"
     for rail in ("VDD", "VSS"):
@@ -171,9 +261,12 @@ if need(["VDD_short", "power_mw", "ir_VDD_mv", "ir_VSS_mv"]):
 # Views tables: the run's own, or an earlier run's named as such
 source = values if "model_result_slow_1p08V_125C" in values else views_values
 source_run = run if source is values else views_run
-if source is None:
-    problems.append("no views figures for the derate and model tables")
+views_built = source is not None
+if not views_built:
+    problems.append(f"no views figures for the derate and model tables: make views{v['make_level']} has not run"
+                    .replace("\x00", " "))
     source = {}
+    source_run = run
 v["views_run"] = source_run
 derate_rows = []
 model_rows = []
@@ -184,7 +277,7 @@ for corner, label in corners:
     model_rows.append(f"   {label:<21} {source.get(f'model_figures_{corner}', '?'):<8} "
                       f"{source.get(f'model_setup_{corner}', '?'):<9} {source.get(f'model_hold_{corner}', '?'):<9} "
                       f"{source.get(f'model_late_{corner}', '?'):<9} {source.get(f'model_early_{corner}', '?'):<9} "
-                      f"{source.get(f'model_result_{corner}', 'fails')}")
+                      f"{source.get(f'model_result_{corner}', 'fails' if views_built else '?')}")
 v["derate_table"] = f""".. table:: What the block's 5% derates add to its flat port timing, {source_run} (largest change, ns)
 
    ===================== ========= ========= ============ ============
@@ -226,13 +319,19 @@ at its pin (see Outline, pins and layers) the slow model of {source_run} gives
 ``scan_in[4]`` {source.get('model_cap_scan_in[4]', '?')} fF, and the difference is gone. The model carries no
 on-chip variation, so the chip still closes hold at the SRP's inputs with the
 margin of the derate table above."""
-if source.get("views_spef_signoff") == "yes":
+if not views_built:
+    v["views_parasitics_sentence"] = (f"The views of {run} were not built, so their parasitics were not compared"
+                                      " with sign-off's extraction.")
+elif source.get("views_spef_signoff") == "yes":
     v["views_parasitics_sentence"] = f"The {source_run} views were written from sign-off's extraction."
 else:
     v["views_parasitics_sentence"] = f"The {source_run} views were not written from sign-off's extraction."
     problems.append(f"the {source_run} views' SPEF is not sign-off's")
 v["views_note"] = ""
-if source_run != run:
+if not views_built:
+    v["views_note"] = (f" The views of {run} were not built for these notes, so the two tables of the timing"
+                       " models and the model figures beside them are left open (``?``).")
+elif source_run != run:
     v["views_note"] = (f" The views of {run} were not built for these notes, so the two tables of the"
                        f" timing models and the model figures beside them are still those of {source_run}'s"
                        f" views, and they name it.")
@@ -245,10 +344,9 @@ except KeyError as error:
     problems.append(f"template value {error} is missing")
     text = None
 if text is not None:
-    import re
     import textwrap
-    # Keep run and release names on one line
-    for name in {run, source_run or run, f"release {release}"}:
+    # Keep run and release names and make commands on one line
+    for name in {run, source_run or run, f"release {release}", "``make signoff", "``make views"}:
         text = text.replace(name, name.replace(" ", "\x00"))
     blocks = text.split("\n\n")
     for index, block in enumerate(blocks):
@@ -258,6 +356,18 @@ if text is not None:
         ragged = any(len(line) > 79 for line in lines) or any(len(line) < 45 for line in lines[:-1])
         if prose and ragged and len(lines) > 1 or prose and len(lines) == 1 and len(lines[0]) > 79:
             blocks[index] = textwrap.fill(" ".join(lines), 78, break_on_hyphens=False, break_long_words=False)
+
+        # List items that a longer value pushed past the line
+        if lines[0].startswith("- ") and all(line.startswith(("- ", "  ")) for line in lines):
+            items = []
+            for line in lines:
+                if line.startswith("- "):
+                    items.append([])
+                items[-1].append(line)
+            blocks[index] = "\n".join(
+                textwrap.fill(" ".join(line.strip() for line in item)[2:], 78, initial_indent="- ",
+                              subsequent_indent="  ", break_on_hyphens=False, break_long_words=False)
+                if any(len(line) > 79 for line in item) else "\n".join(item) for item in items)
     text = "\n".join(line.rstrip() for line in "\n\n".join(blocks).split("\n")).replace("\x00", " ")
     output.write_text(text)
     print(f"fill: wrote {output}")

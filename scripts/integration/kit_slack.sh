@@ -1,12 +1,18 @@
 #!/bin/bash
 # Slow-corner slacks with the platform's cell views and with the kit's copy, and the register mean
-# without the constraints' driving cell and load; usage: kit_slack.sh RUN_DIR OUT_DIR
+# without the constraints' driving cell and load; usage: kit_slack.sh RUN_DIR OUT_DIR, with
+# INTEGRATION_LEVEL and INTEGRATION_MACROS set
 set -euo pipefail
 run=$1
 out=$2
 here=$(realpath --relative-base=. "$(dirname "$0")")
 root=$(realpath --relative-base=. "$here/../..")
-sram=${PDK_ROOT:?kit_slack: PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+sram_dir=${PDK_ROOT:?kit_slack: PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+sram=
+for macro in ${INTEGRATION_MACROS:?kit_slack: INTEGRATION_MACROS is not set}; do
+  sram="${sram:+$sram }$sram_dir/${macro}_slow_1p08V_125C.lib"
+done
+signoff=$run/signoff/${INTEGRATION_LEVEL:?kit_slack: INTEGRATION_LEVEL is not set}
 platform=${FLOW_HOME:?kit_slack: FLOW_HOME is not set}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 mkdir -p "$out"
@@ -21,14 +27,14 @@ fi
 sessions=()
 for source in platform kit; do
   libs="${!source} $sram"
-  SLACK_LIBS="$libs" SLACK_DB=$run/signoff/srp/layout/final.odb \
-    SLACK_SPEF=$run/signoff/srp/parasitics/slow_1p08V_125C.spef SLACK_SDC=$root/constraints/srp_func.sdc \
+  SLACK_LIBS="$libs" SLACK_DB=$signoff/layout/final.odb \
+    SLACK_SPEF=$signoff/parasitics/slow_1p08V_125C.spef SLACK_SDC=$root/constraints/srp_func.sdc \
     timeout 1800 openroad -no_init -exit -threads 1 $here/kit_slack.tcl > $out/slack_$source.log 2>&1 &
   sessions+=($!)
 done
-CLOCK_DB=$run/signoff/srp/layout/final.odb CLOCK_SDC=$out/srp_func_nodriver.sdc CLOCK_MODE=func CLOCK_CORNER=slow \
+CLOCK_DB=$signoff/layout/final.odb CLOCK_SDC=$out/srp_func_nodriver.sdc CLOCK_MODE=func CLOCK_CORNER=slow \
   CLOCK_LIBS="$platform $sram" CLOCK_TABLE=$out/func_slow_nodriver.txt \
-  CLOCK_PARASITICS=$run/signoff/srp/parasitics/slow_1p08V_125C.spef CLOCK_RC=none CLOCK_ARRIVALS=1 CLOCK_SLEWS=0 \
+  CLOCK_PARASITICS=$signoff/parasitics/slow_1p08V_125C.spef CLOCK_RC=none CLOCK_ARRIVALS=1 CLOCK_SLEWS=0 \
   CLOCK_MACRO_PINS="A_CLK B_CLK" timeout 1800 openroad -no_init -exit -threads 1 $root/scripts/clock_tree.tcl \
   > $out/func_slow_nodriver.log 2>&1
 grep -q "clock table written" $out/func_slow_nodriver.log

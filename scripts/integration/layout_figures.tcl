@@ -121,6 +121,7 @@ foreach inst [$block getInsts] {
   set tied 0
   set open {}
   set tied_names {}
+  set inputs {}
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
@@ -134,10 +135,11 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal]} {
       continue
     }
+    regsub {\[\d+\]$} [$mterm getName] {} base
+    dict incr inputs $base
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
       incr tied
-      regsub {\[\d+\]$} [$mterm getName] {} base
       dict incr tied_names "$base=[[[$driver getInst] getMaster] getName]"
       if {$base eq "A_DIN"} {
         puts $out "macro_tied_bit [$inst getName] [$mterm getName] [[[$driver getInst] getMaster] getName]"
@@ -147,6 +149,11 @@ foreach inst [$block getInsts] {
   incr tied_total $tied
   puts $out "macro [$inst getName] [[$inst getMaster] getName] tied $tied open [llength $open] [lsort -unique [lmap pin $open {regsub {\[\d+\]$} $pin {}}]]"
   puts $out "macro_tied [$inst getName] $tied_names"
+  puts $out "macro_inputs [$inst getName] $inputs"
+  set box [$inst getBBox]
+  puts $out [format "macro_box %s %.2f %.2f %.2f %.2f" [$inst getName] \
+    [expr {([$box xMin] - [$die xMin]) / $dbu}] [expr {([$box yMin] - [$die yMin]) / $dbu}] \
+    [expr {([$box xMax] - [$die xMin]) / $dbu}] [expr {([$box yMax] - [$die yMin]) / $dbu}]]
 }
 puts $out "macros $macros tied_total $tied_total"
 

@@ -1,6 +1,9 @@
 #!/bin/bash
 # Every hand-off figure of one run for the integration notes, then the notes themselves
 # usage: run_all.sh RUN_DIR WORK_DIR RUN_NAME RELEASE [VIEWS_VALUES_JSON VIEWS_RUN_NAME]
+# RUN_DIR is one level's build folder, as make writes it (flow/, signoff/LEVEL/, reports/, views/). The
+# level comes from the environment: INTEGRATION_LEVEL, INTEGRATION_LEVEL_BUILD (its build folder in the
+# repository), INTEGRATION_MACROS (its SRAM masters) and INTEGRATION_SRAM_PLAN (sram_early's planned offset, ns).
 set -euo pipefail
 if [ $# -ne 4 ] && [ $# -ne 6 ]; then
   echo "usage: run_all.sh RUN_DIR WORK_DIR RUN_NAME RELEASE [VIEWS_VALUES_JSON VIEWS_RUN_NAME]"
@@ -12,17 +15,23 @@ name=$3
 release=$4
 test -n "$name" && test -n "$release" || { echo "run_all: the run name and the release must not be empty"; exit 1; }
 : "${FLOW_HOME:?run_all: FLOW_HOME is not set}" "${PDK_ROOT:?run_all: PDK_ROOT is not set}"
+: "${INTEGRATION_LEVEL:?run_all: INTEGRATION_LEVEL is not set}"
+: "${INTEGRATION_LEVEL_BUILD:?run_all: INTEGRATION_LEVEL_BUILD is not set}"
+: "${INTEGRATION_MACROS:?run_all: INTEGRATION_MACROS is not set}"
+: "${INTEGRATION_SRAM_PLAN:?run_all: INTEGRATION_SRAM_PLAN is not set}"
+export INTEGRATION_LEVEL INTEGRATION_LEVEL_BUILD INTEGRATION_MACROS INTEGRATION_SRAM_PLAN
 here=$(realpath --relative-base=. "$(dirname "$0")")
 results=$run/flow/results/ihp-sg13g2/srp/base_eco
-for file in $results/6_final.odb $results/6_final.v $run/signoff/srp/report.json \
-  $run/signoff/srp/layout/final.odb $run/reports/clock_report.rpt $run/reports/skew_schedule.rst \
+signoff=$run/signoff/$INTEGRATION_LEVEL
+for file in $results/6_final.odb $results/6_final.v $signoff/report.json \
+  $signoff/layout/final.odb $run/reports/clock_report.rpt $run/reports/skew_schedule.rst \
   $run/reports/scan_flush.rpt $run/reports/top_metal2.rpt; do
   test -s "$file" || { echo "run_all: missing $file"; exit 1; }
 done
 
 # The sign-off report must belong to this database
 hash=$(sha256sum < $results/6_final.odb | cut -c1-64)
-grep -q "$hash" $run/signoff/srp/report.json || { echo "run_all: report.json was not made from $results/6_final.odb"; exit 1; }
+grep -q "$hash" $signoff/report.json || { echo "run_all: report.json was not made from $results/6_final.odb"; exit 1; }
 echo "run_all: report.json lists 6_final.odb $hash"
 
 # Outputs of an earlier call would otherwise stand in for a step that writes nothing
@@ -36,9 +45,12 @@ grep -q "layout figures written" $out/layout.log
 ABSTRACT_DB=$results/6_final.odb ABSTRACT_LEF=$out/srp.lef \
   timeout 1800 openroad -no_init -exit -threads 1 $here/abstract.tcl > $out/abstract.log 2>&1
 grep -q "abstract written" $out/abstract.log
-if [ -s $run/views/base/srp.lef ]; then
-  cmp $out/srp.lef $run/views/base/srp.lef || { echo "run_all: abstract differs from the views' srp.lef"; exit 1; }
-  echo "run_all: abstract identical to the views' srp.lef"
+views_lef=$run/views/base/$INTEGRATION_LEVEL.lef
+if [ -s $views_lef ]; then
+  cmp $out/srp.lef $views_lef || { echo "run_all: abstract differs from the views' $(basename $views_lef)"; exit 1; }
+  echo "run_all: abstract identical to the views' $(basename $views_lef)"
+else
+  echo "run_all: no views' $(basename $views_lef), abstract not compared"
 fi
 python3 $here/scan_trace.py $results/6_final.v > $out/scan_trace.txt
 $here/arrivals.sh $run $out/arrivals
