@@ -32,4 +32,7 @@ Run  Record                       Stage reached       WNS (ns)  TNS (ns)  Hold  
 19   19_clean_release.rst         ECO, sign-off FAIL  +0.334    0.00      +0.081  0         9    812,130
 20   20_halfway_buffer.rst        ECO input, stopped  -0.370    -0.41     +0.038  0         \-   \-
 21   21_release_1_2.rst           ECO, sign-off PASS  +0.324    0.00      +0.077  0         0    812,330
+22   22_srp256_placed_tree.rst    clock tree          +0.335    0.00      \-      \-        \-   762,750
+23   23_base_shared_scripts.rst   ECO, sign-off PASS  +0.372    0.00      +0.076  0         0    812,428
+24   24_srp256_first_signoff.rst  ECO, checks FAIL    +0.294    0.00      +0.117  0         0    824,414
 ===  ===========================  ==================  ========  ========  ======  ========  ===  ==========
