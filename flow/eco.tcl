@@ -152,6 +152,26 @@ proc macro_hold {} {
   return $worst
 }
 
+# Largest distance of a scheduled group's mean from its plan at the slow
+# corner: the SRAM group against the clk_core register mean, and the clk_ring
+# registers under clk_scan against the clk_core registers' mean
+proc schedule_error {} {
+  set core_pins [srp_eco_clock::registers clk_core]
+  set sram_pins {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach name {A_CLK B_CLK} {
+        lappend sram_pins [srp_eco_clock::sta_pin [$inst findITerm $name]]
+      }
+    }
+  }
+  set sram_error [expr {[srp_eco_clock::mean $sram_pins clk_core] - [srp_eco_clock::mean $core_pins clk_core]
+                        - $srp_eco_clock::sram_offset}]
+  set ring_error [expr {[srp_eco_clock::mean [srp_eco_clock::registers clk_ring] clk_scan]
+                        - [srp_eco_clock::mean $core_pins clk_scan] - $srp_eco_clock::ring_offset}]
+  expr {max(abs($sram_error), abs($ring_error))}
+}
+
 # Figures
 proc report_figures {label} {
   set fanout 0
@@ -175,8 +195,9 @@ proc report_figures {label} {
     schedule [srp_eco_clock::trim_schedule 0] \
     clock_slew [llength [slow_clock_nets]] \
     skew [register_skew] \
-    macro_hold [macro_hold]]
-  puts [format "eco %-16s setup %7.3f ns  tns %8.3f ns  hold slow %7.3f ns  fast %7.3f ns  violations: slew %3d  capacitance %2d  fanout %2d  macro nets %2d  clock groups off %d  slow clock nets %d  skew %.3f ns  macro hold %.3f ns  (%s)" \
+    macro_hold [macro_hold] \
+    schedule_error [schedule_error]]
+  puts [format "eco %-16s setup %7.3f ns  tns %8.3f ns  hold slow %7.3f ns  fast %7.3f ns  violations: slew %3d  capacitance %2d  fanout %2d  macro nets %2d  clock groups off %d  slow clock nets %d  skew %.3f ns  macro hold %.3f ns  schedule %.3f ns  (%s)" \
     $label {*}[dict values $::figures] [elapsed]]
 }
 proc figures_clean {figures} {
@@ -238,8 +259,8 @@ if {$step eq "measure"} {
   # Verdict
   # A round is kept only if no class got worse than in its input: setup and
   # hold slack (a slack that stays met does not count as worse), the macro
-  # inputs' hold below the margin, and the counts of slew, capacitance,
-  # fanout and macro-pin slew misses.
+  # inputs' hold below the margin, the counts of slew, capacitance, fanout,
+  # macro-pin slew and clock-pin slew misses, and the skew schedule's groups.
   set verdict keep
   if {$round > 0} {
     set file [open [figures_file [expr {$round - 1}]]]
@@ -260,9 +281,20 @@ if {$step eq "measure"} {
         lappend worse macro_hold
       }
     }
-    foreach class {slew capacitance fanout macro_slew schedule clock_slew} {
+    foreach class {slew capacitance fanout macro_slew clock_slew} {
       if {[dict exists $before $class] && [dict get $::figures $class] > [dict get $before $class]} {
         lappend worse $class
+      }
+    }
+    # The count of groups off their trim target (0.05 ns) does not reject a
+    # round: in run 26 a round that brought the macro inputs' hold from 0.117
+    # to 0.152 ns was rejected because the clk_ring root drifted from 0.049
+    # to 0.054 ns off its plan. A group mean that moves past 0.1 ns from its
+    # plan, two thirds of the schedule's tolerance, does.
+    if {[dict exists $before schedule_error]} {
+      set error [dict get $::figures schedule_error]
+      if {$error > 0.1 && $error > [dict get $before schedule_error] + 0.005} {
+        lappend worse schedule_error
       }
     }
     set skew [dict get $::figures skew]
@@ -728,7 +760,7 @@ puts "eco: $sized drivers sized up on setup paths"
 # route segment (GRT-0703). Hold repair, which the macro inputs need at the
 # fast corner, is kept; if it stops the same way, the round goes on with
 # what it did, and the measurement judges the result.
-if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$footprint -verbose} message]} {
+if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $::env(SRP_ECO_HOLD_MARGIN) {*}$footprint -verbose} message]} {
   puts "eco: hold repair stopped: $message"
 }
 report_figures "round $round estimated"

@@ -9,3 +9,8 @@ export SRP_SRAM_OFFSET = -1.15
 # come out after the tree (flow/clock_procs.tcl): with them the placed
 # tree's latest register was 3.26 ns at the slow corner
 export SRP_LATE_BRANCHES = 1
+
+# Hold margin of the ECO's hold repair, in ns. Repair to the schedule's
+# 0.15 ns left a bank's A_DIN at 0.117 ns once routed (run 24); 0.02 ns
+# more gives the macro-hold check room for the reroute.
+export SRP_ECO_HOLD_MARGIN = 0.17

@@ -7,3 +7,6 @@ export SRP_SRAM_OFFSET = -1.3
 # The tree builder's delay buffers stay as they are: release 1.2's tree met
 # the insertion delay with them
 export SRP_LATE_BRANCHES = 0
+
+# Hold margin of the ECO's hold repair, in ns: the schedule's tolerance
+export SRP_ECO_HOLD_MARGIN = 0.15
