@@ -35,4 +35,6 @@ Run  Record                       Stage reached       WNS (ns)  TNS (ns)  Hold  
 22   22_srp256_placed_tree.rst    clock tree          +0.335    0.00      \-      \-        \-   762,750
 23   23_base_shared_scripts.rst   ECO, sign-off PASS  +0.372    0.00      +0.076  0         0    812,428
 24   24_srp256_first_signoff.rst  ECO, checks FAIL    +0.294    0.00      +0.117  0         0    824,414
+25   26_srp256_rejected.rst       ECO, stopped        -0.022    -0.02     +0.080  0         \-   \-
+26   26_srp256_rejected.rst       ECO, stopped        +0.304    0.00      +0.117  0         \-   \-
 ===  ===========================  ==================  ========  ========  ======  ========  ===  ==========
