@@ -101,3 +101,11 @@ latest register at 3.05 ns (late, slow corner) once the tree builder's delay
 buffers ahead of wholly late clock-gate branches were taken out. A larger
 offset would have needed a register root delay, for which the insertion
 delay has no room.
+
+At commit cf1b788 the covering tests and runs of rows 24 and D1 to D4 passed:
+the bench runs of both levels, with the upsets and srp256's ages, in sign-off
+runs 27 and 28; srp256's clock report and skew schedule on run 28 (insertion
+2.731 ns, ``sram_early`` at -1.094 ns against -1.15, every macro clock pin
+between -1.207 and -1.016 ns), its macro-hold check (+0.174 ns at the fast
+corner) and hold cells (3.82%); and the base's ``make signoff`` at the same
+commit (run 27).

@@ -37,4 +37,6 @@ Run  Record                       Stage reached       WNS (ns)  TNS (ns)  Hold  
 24   24_srp256_first_signoff.rst  ECO, checks FAIL    +0.294    0.00      +0.117  0         0    824,414
 25   26_srp256_rejected.rst       ECO, stopped        -0.022    -0.02     +0.080  0         \-   \-
 26   26_srp256_rejected.rst       ECO, stopped        +0.304    0.00      +0.117  0         \-   \-
+27   27_base_release.rst          ECO, sign-off PASS  +0.372    0.00      +0.076  0         0    812,428
+28   28_srp256_release.rst        ECO, sign-off PASS  +0.295    0.00      +0.121  0         0    835,382
 ===  ===========================  ==================  ========  ========  ======  ========  ===  ==========

@@ -205,8 +205,15 @@ if groups == {"fifo"}:
     v["sram_latest_sentence"] = "The FIFO pair is the latest group at every corner."
 elif groups == {"banks"}:
     v["sram_latest_sentence"] = "The bank macros are later than the FIFO pair at every corner."
+elif groups <= {"fifo", "banks"}:
+    # Where the FIFO pair's long line and the banks' lines scale differently
+    # with the corner, the notes name the latest group at each
+    names = {"fifo": "the FIFO pair", "banks": "the bank macros"}
+    latest = [f"{names[values[f'sram_latest_group_{corner}']]} at the {label} corner"
+              for corner, label in (("slow", "slow"), ("typ", "typical"), ("fast", "fast"))]
+    v["sram_latest_sentence"] = f"The latest group is {latest[0]}, {latest[1]} and {latest[2]}."
 else:
-    v["sram_latest_sentence"] = "The latest group differs between the corners."
+    v["sram_latest_sentence"] = "?"
     problems.append(f"latest SRAM group by corner: {groups}")
 
 # Scan
