@@ -69,9 +69,10 @@ set_propagated_clock [all_clocks]
 puts "srp: [srp_clock::size_tree {{sg13g2_buf_2 0.14} {sg13g2_buf_8 0.10}}] tree buffers made smaller"
 
 # Clock nets over the slew target
-# Sign-off holds register clock pins to 150 ps at the typical corner, which
-# is about 200 ps at the slow one. A net whose register pins see more is
-# split in two. Buffer inputs are not judged: splitting level-5 nets for the
+# Sign-off holds register clock pins to 150 ps at the typical corner. Edges
+# made by wire are 0.83 times as long there as at the slow corner, so nets
+# are judged at 0.18 ns at the slow corner. A net whose register pins see
+# more is split in two. Buffer inputs are not judged: splitting level-5 nets for the
 # slew at their leaf buffers hung far copies on the level-3 nets, whose
 # subtrees then arrived 0.1 ns later, 3.11 ns at the slow corner against
 # the specification's 3.0 ns (run 14).

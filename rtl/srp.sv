@@ -40,6 +40,7 @@ module srp
   logic [255:0]                 write_data;
   logic [TIME_BITS-1:0]         write_period;
   logic [TIME_BITS-1:0]         depth;
+  logic                         period_break;
   logic [255:0]                 bank_read_data;
 
   // control
@@ -149,7 +150,8 @@ module srp
     .write_address(write_address),
     .write_data   (write_data),
     .write_period (write_period),
-    .depth        (depth)
+    .depth        (depth),
+    .period_break (period_break)
   );
 
   // banks, whose macro clock pins are a separate net for the early clock group
@@ -177,6 +179,7 @@ module srp
     .clu_data    (clu_data),
     .write_period(write_period),
     .max_age     (max_age),
+    .period_break(period_break),
     .head_ready  (head_ready),
     .clu_ready   (clu_ready),
     .head_valid  (head_valid),
@@ -195,6 +198,7 @@ module srp
     .write_period       (write_period),
     .depth              (depth),
     .max_age            (max_age),
+    .period_break       (period_break),
     .next_ready         (next_ready),
     .head_ready         (head_ready),
     .window_valid       (window_valid),
@@ -221,6 +225,7 @@ module srp
     .window_flagged       (window_flagged),
     .write_period         (write_period),
     .max_age              (max_age),
+    .period_break         (period_break),
     .header_room          (header_room),
     .job_room             (job_room),
     .next_ready           (next_ready),
@@ -256,6 +261,7 @@ module srp
     .job_column_last        (job_column_last),
     .write_period           (write_period),
     .max_age                (max_age),
+    .period_break           (period_break),
     .lane_pop_valid         (lane_pop_valid),
     .lane_pop_lane          (lane_pop_lane),
     .lane_pop_count         (lane_pop_count),
@@ -283,6 +289,7 @@ module srp
     .beat_lanes    (beat_lanes),
     .beat_row_first(beat_row_first),
     .beat_flag     (beat_flag),
+    .period_break  (period_break),
     .bank_read_data(bank_read_data),
     .lane_valid    (lane_valid),
     .lane_sample   (lane_sample),

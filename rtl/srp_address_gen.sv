@@ -2,7 +2,8 @@
 // one read beat per cycle, sample by sample within a group. Groups are expanded into lane masks when the
 // job is queued, so empty groups are skipped without a lost cycle. A beat waits for a credit on every lane
 // it fills, and a group's first beat waits while eight groups are outstanding. Every beat rechecks the age
-// of the job's first period and flags the job from then on once it has expired.
+// of the job's first period and flags the job from then on once it has expired. A break in the period
+// numbering expires every job, the one that the coverage stage decided in the cycle of the break too.
 
 module srp_address_gen
   import srp_pkg::*;
@@ -20,6 +21,7 @@ module srp_address_gen
   input  logic [2:0]                   job_column_last,
   input  logic [TIME_BITS-1:0]         write_period,
   input  logic [TIME_BITS-1:0]         max_age,
+  input  logic                         period_break,
   input  logic                         lane_pop_valid,
   input  logic [2:0]                   lane_pop_lane,
   input  logic [2:0]                   lane_pop_count,
@@ -54,6 +56,7 @@ module srp_address_gen
   job_entry_t          incoming;
   logic [GROUPS-1:0]   incoming_present;
   logic                incoming_stale;
+  logic                break_last;
 
   job_entry_t          queue_entry [JOB_QUEUE_DEPTH];
   logic [GROUPS-1:0]   queue_present [JOB_QUEUE_DEPTH];
@@ -133,7 +136,16 @@ module srp_address_gen
     end
   end
 
-  assign incoming_stale = (write_period - job_time) > max_age;
+  // the job register holds a job decided one cycle earlier
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      break_last <= 1'b0;
+    end else begin
+      break_last <= period_break;
+    end
+  end
+
+  assign incoming_stale = ((write_period - job_time) > max_age) | period_break | break_last;
 
   // job queue
   assign queue_empty = queue_count == '0;
@@ -147,7 +159,7 @@ module srp_address_gen
     logic [GROUPS-1:0] entry_present;
 
     assign write_here = queue_write & (queue_write_pointer == 2'(entry));
-    assign queue_stale[entry] = (write_period - entry_data.time_first) > max_age;
+    assign queue_stale[entry] = ((write_period - entry_data.time_first) > max_age) | period_break;
     assign queue_entry[entry] = entry_data;
     assign queue_present[entry] = entry_present;
 
@@ -246,7 +258,7 @@ module srp_address_gen
   assign group_start = sample == 3'd0;
   assign last_sample = sample == running.samples_minus_one;
   assign last_group = remaining_after == '0;
-  assign running_stale = (write_period - running.time_first) > max_age;
+  assign running_stale = ((write_period - running.time_first) > max_age) | period_break;
 
   // issue conditions
   assign credit_ok = &(credit_available | ~current_lanes);

@@ -1,7 +1,7 @@
 // Clusters pass from the port register into a 32-entry queue and then into the queue head, which feeds
 // the window expander. The queue is bypassed when it is empty, so a cluster reaches the head one cycle
 // after the port register. Every place keeps a sticky expired bit that is set in any cycle in which the
-// age of its sample time exceeds max_age. clu_ready is registered and stays high while a cluster
+// age of its sample time exceeds max_age, and by a break in the period numbering. clu_ready is registered and stays high while a cluster
 // accepted in the next cycle would still find a place.
 
 module srp_cluster_queue
@@ -14,6 +14,7 @@ module srp_cluster_queue
   input  logic [CLUSTER_BITS-1:0] clu_data,
   input  logic [TIME_BITS-1:0]    write_period,
   input  logic [TIME_BITS-1:0]    max_age,
+  input  logic                    period_break,
   input  logic                    head_ready,
   output logic                    clu_ready,
   output logic                    head_valid,
@@ -68,11 +69,11 @@ module srp_cluster_queue
   logic [TIME_BITS-1:0] head_age;
 
   assign port_age = write_period - port_data[TIME_BITS-1:0];
-  assign port_stale = port_age > max_age;
+  assign port_stale = (port_age > max_age) | period_break;
   assign port_expired_now = port_expired | port_stale;
 
   assign head_age = write_period - head_data[TIME_BITS-1:0];
-  assign head_stale = head_age > max_age;
+  assign head_stale = (head_age > max_age) | period_break;
 
   // queue state
   assign storage_empty = storage_count == '0;
@@ -121,7 +122,7 @@ module srp_cluster_queue
 
     assign write_here = storage_write & (write_pointer == POINTER_BITS'(entry));
     assign entry_age = write_period - entry_data[TIME_BITS-1:0];
-    assign storage_stale[entry] = entry_age > max_age;
+    assign storage_stale[entry] = (entry_age > max_age) | period_break;
     assign storage_data[entry] = entry_data;
 
     srp_clock_gate u_clock_gate (

@@ -20,6 +20,7 @@ module srp_coverage
   input  logic                    window_flagged,
   input  logic [TIME_BITS-1:0]    write_period,
   input  logic [TIME_BITS-1:0]    max_age,
+  input  logic                    period_break,
   input  logic                    header_room,
   input  logic                    job_room,
   output logic                    next_ready,
@@ -104,7 +105,7 @@ module srp_coverage
     assign hit[slot] = slot_valid[slot] & (slot_tag[slot] == cluster.tag) & (slot_time[slot] == cluster.time_first);
 
     assign age = write_period - slot_time[slot];
-    assign slot_stale[slot] = age > max_age;
+    assign slot_stale[slot] = (age > max_age) | period_break;
 
     // crystals below the sample count
     always_comb begin
@@ -167,11 +168,12 @@ module srp_coverage
     assign slot_time[slot] = time_first;
 
     // valid bit
+    // A slot taken in the cycle of a break is dropped at once, since the job that took it is expired.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_valid[slot] <= 1'b0;
       end else begin
-        slot_valid[slot] <= allocate[slot] | (slot_valid[slot] & ~slot_stale[slot]);
+        slot_valid[slot] <= (allocate[slot] & ~period_break) | (slot_valid[slot] & ~slot_stale[slot]);
       end
     end
   end

@@ -1,6 +1,8 @@
 // The beat descriptor is delayed three cycles to meet the bank capture registers, which hold the
 // word read for a beat from the third edge after it. Lane 2i+j then takes bank row_first+i, half j,
-// through a one-hot select that the last delay stage prepares, and its flag adds a parity error.
+// through a one-hot select that the last delay stage prepares, and its flag adds a parity error. A break
+// in the period numbering flags the two beats in flight whose reads reach the macros with the new
+// period's first writes or later.
 
 module srp_crossbar (
   input  logic         clk,
@@ -10,6 +12,7 @@ module srp_crossbar (
   input  logic [7:0]   beat_lanes,
   input  logic [2:0]   beat_row_first,
   input  logic         beat_flag,
+  input  logic         period_break,
   input  logic [255:0] bank_read_data,
   output logic [7:0]   lane_valid,
   output logic [111:0] lane_sample,
@@ -41,7 +44,7 @@ module srp_crossbar (
     stage_lanes[2] <= stage_lanes[1];
     stage_row_first[0] <= beat_row_first;
     stage_row_first[1] <= stage_row_first[0];
-    stage_flag <= {stage_flag[1:0], beat_flag};
+    stage_flag <= {stage_flag[1], stage_flag[0] | period_break, beat_flag | period_break};
   end
 
   // one-hot bank select for each row of the group

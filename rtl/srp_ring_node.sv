@@ -51,6 +51,7 @@ module srp_ring_node
   logic        ring_running;
   logic        max_age_request_core;
   logic        max_age_request_taken;
+  logic [TIME_BITS-1:0] max_age_captured;
 
   // ring side
   logic                 core_running;
@@ -154,13 +155,19 @@ module srp_ring_node
     .q    (max_age_request_core)
   );
 
+  // A capture that meets the ring reset can take a mix of old and reset bits, so the limit is
+  // applied to the captured copy, one cycle later, and never to the ring-side register.
   always_ff @(posedge clk_core) begin
     if (!ring_running) begin
       max_age_request_taken <= 1'b0;
+      max_age_captured <= MAX_AGE_RESET;
       max_age <= MAX_AGE_RESET;
-    end else if (max_age_request_core != max_age_request_taken) begin
-      max_age_request_taken <= max_age_request_core;
-      max_age <= (max_age_register > MAX_AGE_LIMIT) ? MAX_AGE_LIMIT : max_age_register;
+    end else begin
+      if (max_age_request_core != max_age_request_taken) begin
+        max_age_request_taken <= max_age_request_core;
+        max_age_captured <= max_age_register;
+      end
+      max_age <= (max_age_captured > MAX_AGE_LIMIT) ? MAX_AGE_LIMIT : max_age_captured;
     end
   end
 

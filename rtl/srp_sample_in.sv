@@ -1,6 +1,8 @@
 // Sample beats are registered at the port, checked against the period that the last first beat
 // opened, and written with parity to word {period, beat} of every bank. The write period and the
 // depth of complete, consecutive periods are kept here for the window checks of the control side.
+// A first beat whose time does not follow the last one is a break in the numbering, and the
+// break pulse, which comes with the new write period, expires everything accepted before it.
 
 module srp_sample_in
   import srp_pkg::*;
@@ -16,7 +18,8 @@ module srp_sample_in
   output logic [BANK_ADDRESS_BITS-1:0] write_address,
   output logic [255:0]                 write_data,
   output logic [TIME_BITS-1:0]         write_period,
-  output logic [TIME_BITS-1:0]         depth
+  output logic [TIME_BITS-1:0]         depth,
+  output logic                         period_break
 );
 
   logic                 port_valid;
@@ -58,7 +61,10 @@ module srp_sample_in
       period_complete <= 1'b0;
       write_period <= '0;
       depth <= '0;
+      period_break <= 1'b0;
     end else begin
+      period_break <= start & ~consecutive;
+
       if (start) begin
         period_open <= 1'b1;
         beat <= 2'd1;

@@ -1,7 +1,8 @@
 // The expander clips the cluster window to the tile, builds its 64-bit crystal mask and checks that the
 // sample range is readable. A cluster is flagged when its expired bit is set, when its first period is
 // older than max_age or than the written depth, or when its last period is not yet complete. While the
-// cluster waits here for the coverage stage, its flag is set in any cycle in which it is older than max_age.
+// cluster waits here for the coverage stage, its flag is set in any cycle in which it is older than max_age
+// or the period numbering breaks.
 
 module srp_window_expander
   import srp_pkg::*;
@@ -15,6 +16,7 @@ module srp_window_expander
   input  logic [TIME_BITS-1:0]    write_period,
   input  logic [TIME_BITS-1:0]    depth,
   input  logic [TIME_BITS-1:0]    max_age,
+  input  logic                    period_break,
   input  logic                    next_ready,
   output logic                    head_ready,
   output logic                    window_valid,
@@ -137,7 +139,7 @@ module srp_window_expander
   // takes it, so the flag is kept sticky like the queue's expired bits.
   assign waiting = cluster_t'(window_cluster);
   assign waiting_age = write_period - waiting.time_first;
-  assign waiting_stale = waiting_age > max_age;
+  assign waiting_stale = (waiting_age > max_age) | period_break;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
