@@ -214,10 +214,11 @@ signoff: $(SIGNOFF_RESULTS)/6_final.gds
 	  CHECK_PARASITICS=$(SRP_BUILD)/signoff/$(LEVEL)/parasitics/slow_1p08V_125C.spef || status=1; \
 	exit $$status
 
-# Proofs that the mutants left by the bench change nothing at the ports; every
-# task named *bad* runs its proof on a bad input from tests/cases and must fail
+# Proofs that the mutants left by the bench change nothing at the ports, and
+# that the core's MAX_AGE copy stays within its limit; every task named *bad*
+# runs its proof on a bad input from tests/cases and must fail
 FORMAL_OUT ?= build/formal
-FORMAL_PROOFS = ring_core_reset_sync bank_read_valid address_row_group address_beat_lanes bank_capture packer_lanes
+FORMAL_PROOFS = ring_core_reset_sync bank_read_valid address_row_group address_beat_lanes bank_capture packer_lanes ring_max_age
 .PHONY: formal
 formal:
 	@mkdir -p $(FORMAL_OUT); failed=0; \

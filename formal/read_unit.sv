@@ -13,6 +13,7 @@ module read_unit (
   input  logic [7:0]   issue_lanes,
   input  logic [2:0]   issue_row_first,
   input  logic         issue_flag,
+  input  logic         period_break,
   output logic [7:0]   lane_valid,
   output logic [111:0] lane_sample,
   output logic [7:0]   lane_flag_valid
@@ -93,6 +94,7 @@ module read_unit (
     .beat_lanes    (beat_lanes),
     .beat_row_first(beat_row_first),
     .beat_flag     (beat_flag),
+    .period_break  (period_break),
     .bank_read_data(bank_read_data),
     .lane_valid    (lane_valid),
     .lane_sample   (lane_sample),
