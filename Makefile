@@ -91,7 +91,7 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_place.odb
 
 # Clock tree, routing and finishing, each from the stage before
 CTS_INPUTS = flow/cts.mk flow/levels/$(LEVEL)_clock.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_procs.tcl flow/reset_tree.tcl flow/scan_restitch.tcl constraints/srp_flow.sdc
-ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl
+ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl flow/route_capacity.tcl
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum FORCE
 	$(call content_sum,$< $(CTS_INPUTS))
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum FORCE

@@ -70,8 +70,8 @@
       "+test=reset_alone",
       "+test=reset_sweep",
       "+test=registers",
-      "+test=queue",
-      "+test=capacity"
+      "+test=queue,capacity",
+      "+test=jump"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,11 +8,12 @@ Rows 1 to 13 come from the first review of the plan, rows 14 to 17 from a
 second review, rows 18 to 22 were found while the specification was
 written, and row 23 was found in the sign-off reports of run 11. Each row names the test or run that covers it. The bench runs are
 listed in the verification plan. Row 24 is a limit of the bench that the
-verification plan records, and applies to both levels. Rows D1 to D4 come
-from the review of the derivative ``srp256`` (256 sample periods), which
-worked its plan against the requirements, the base's plan, specification and
-RTL, and the kit's views of both macros. The tests and runs that cover rows 24
-and D1 to D4 are named here as the ones that must show each row closed.
+verification plan records. Rows 25 and 26 are faults of the RTL. Rows 24 to
+26 apply to both levels. Rows D1 to D4 come from the review of the derivative
+``srp256`` (256 sample periods), which worked its plan against the
+requirements, the base's plan, specification and RTL, and the kit's views of
+both macros. The tests and runs that cover rows 24
+to 26 and D1 to D4 are named here as the ones that must show each row closed.
 
 .. table:: Review findings
 
@@ -75,6 +76,18 @@ and D1 to D4 are named here as the ones that must show each row closed.
    24   The bench cannot inject a parity error, so the parity flag of  medium   A bench run that upsets one stored bit through the project's own simulation  that bench run at ``srp`` and ``srp256``, with an upset in
         a data word is never exercised, and a block that never set it,          model of the macro, so that a read meets a parity mismatch                   sample 0 of a word among its cases; the data word that
         or set it on the wrong word, would pass                                                                                                              carries the upset sample is flagged and no other
+   25   A jump in ``smp_time`` leaves earlier clusters, jobs and       high     A break in the numbering expires every cluster and job accepted before it    bench run ``jump`` at ``srp`` and ``srp256``: case A, a
+        event slots unexpired, since their expiry waits for the age             and frees the event slots; every data word that carries a sample read at or  5 x 5 job walked while the stream jumps back onto its
+        to pass ``max_age``: a job walked across a jump onto its own            after the new period's first write is flagged                                first period, every word read after the jump flagged;
+        first period reads the new samples unflagged, waiting                                                                                                case B, three clusters waiting in the cluster queue,
+        clusters pass the window check once their age climbs back to                                                                                         flagged headers and no data words; case C, a tag and
+        ``D``, and a tag and time reused after the jump hit the old                                                                                          time read before the jump and offered again after it,
+        slot and send nothing                                                                                                                                an event header and a full read
+   26   A ``MAX_AGE`` capture that meets the ring reset can mix the    medium   The core captures the raw value and loads the copy that it uses, limited to  formal proof that the core's copy never exceeds 126 (254
+        old value (7) and the reset value (120) into 127, because the           126 (254 in ``srp256``), one cycle later                                     in ``srp256``) with the captured ring-side bits free in
+        limit is applied before the capture; at 127 (255 in                                                                                                  the capture cycle, and its bad case, which must fail
+        ``srp256``) row 3 reopens and a waiting entry's age can wrap
+        without setting its expired bit
    D1   ``srp256``: at ``MAX_AGE`` = 240 with steady sampling, a       high     The depth counts to 255, and both headers carry an 8-bit time in bits that   bench runs of ``designs/srp256.json`` at ages 1, 128, 200,
         cluster 200 periods old is flagged and sent with headers and            were zero, with the cluster header's lower fields one bit down               ``max_age`` and ``max_age`` + 1 with steady sampling,
         no data, because the depth stops at 127 as in the base, and                                                                                          header time checked

@@ -66,10 +66,10 @@ cluster and at least 547 repeats.
 
 After ``rst_core_n`` rises, the first rising ``clk_core`` edge at which
 ``clu_ready`` is high takes a cluster. ``clu_ready`` rises within 4
-``clk_core`` cycles of the release. A sample beat in the first cycle after the
-release may be dropped, because the core leaves reset on the second edge; the
-first period that the block numbers is the one whose ``smp_first`` beat comes
-after that.
+``clk_core`` cycles of the release. Beats taken at the first two rising
+``clk_core`` edges after ``rst_core_n`` rises are dropped, since the core
+leaves reset on the second. The first period that the block numbers is the one
+whose ``smp_first`` beat comes at the third edge or later.
 
 Where requests meet
 ===================
@@ -79,10 +79,14 @@ Where requests meet
    =============================================== ===================================================================================
    Case                                            Outcome
    =============================================== ===================================================================================
-   Read and write of one bank word                 Cannot happen. Reads are limited to ages 1 to ``max_age`` (at most 126, and
-                                                   at most 254 in ``srp256``), and a job's age is rechecked at each beat, so the
-                                                   write period and the period read never share a word. A read that would have
-                                                   been too old is flagged instead.
+   Read and write of one bank word                 Cannot happen while ``smp_time`` counts up. Reads are limited to ages 1 to
+                                                   ``max_age`` (at most 126, and at most 254 in ``srp256``), and a job's age is
+                                                   rechecked at each beat, so the write period and the period read never share a
+                                                   word. A read that would have been too old is flagged instead. A break in the
+                                                   numbering (an ``smp_first`` whose ``smp_time`` is not the previous one plus 1)
+                                                   can make the write period equal to a period being read. The words read from
+                                                   then on are flagged, as the specification says (section Reading), and their
+                                                   data are undefined.
    Overlapping windows of one event                The later cluster reads only crystals whose recorded sample count is below its
                                                    own ``n``, and it reads those with all ``n`` samples. The earlier cluster's
                                                    words come first, since clusters leave in acceptance order.
@@ -90,13 +94,16 @@ Where requests meet
    More events than slots                          The least recently used event loses its slot. Its next cluster gets a second
                                                    event header and reads its window again. ``EVICTIONS`` counts it.
    Tag reused with another sample time             A different event: it takes its own slot and gets its own event header.
+   Tag and sample time reused after a break        A new event. The break freed the old slot, so the cluster gets its own event
+                                                   header and, when its sample range is readable, reads its window.
    Full cluster queue                              ``clu_ready`` falls. No cluster is lost or taken twice.
    Full output FIFO                                The packer stops and the queues fill behind it. No word is lost or repeated.
    ``MAX_AGE`` write while clusters flow           The core switches to the new value at one ``clk_core`` edge within 6 cycles of
                                                    the write's last byte. Clusters checked before it use the old value, after it
                                                    the new one. The order between a cluster and the write is otherwise free.
-   Status read while counters change               The read returns a snapshot taken within the last 1 us. All four counters of a
-                                                   snapshot come from one ``clk_core`` cycle.
+   Status read while counters change               The read returns a snapshot that the core took within the 1 us before the node
+                                                   received byte 4 of the frame. All four counters of a snapshot come from one
+                                                   ``clk_core`` cycle.
    ``rst_core_n`` during a transfer                Clusters and words inside the core are lost. A cluster offered in the cycle of
                                                    the assertion is not taken. ``out_valid`` falls with the reset.
    ``rst_ring_n`` during a transfer                The frame in transit is lost, and a write whose byte 5 had not arrived is not

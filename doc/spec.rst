@@ -80,6 +80,14 @@ very old one, because times are seven bits. Its age is ``128 - k`` when it is
 ``k`` periods ahead of ``W``, and it is flagged when ``128 - k > max_age``,
 which with the default ``max_age`` covers clusters up to 7 periods ahead.
 
+An ``smp_first`` beat whose ``smp_time`` is not the previous one plus 1
+(mod 128) is a *break* in the numbering. A break expires every cluster and job
+accepted before it and frees the event slots. A cluster that has not yet been
+checked is flagged, and a job's words read after the break are flagged. The
+break takes effect at the ``clk_core`` edge at which ``W`` and ``D`` take the
+new period's values. Sections Clusters, Coverage and Reading give the cycles
+in which each unit acts on it.
+
 Clusters
 --------
 
@@ -110,12 +118,19 @@ the last one into the window register, before ``clu_ready`` falls.
 Every accepted cluster is checked once more after it leaves the queue: its
 sample range must be readable, and its oldest period must not have left the
 window while it waited. The queue keeps a sticky *expired* bit for each entry,
-set in any cycle in which ``age(t) > max_age``. The window register keeps one
-in the same way while a checked cluster waits there for the coverage stage,
-and the cluster is flagged if the bit is set when the coverage stage takes it.
-Because ``max_age`` is at most 126, the age of a waiting entry passes through
-127 before it can wrap, so an entry held for more than 128 periods is always
-caught. A cluster that fails the check is *flagged*.
+set in any cycle in which ``age(t) > max_age`` and by a break. The window
+register keeps one in the same way while a checked cluster waits there for
+the coverage stage, and the cluster is flagged if the bit is set when the
+coverage stage takes it. A cluster that fails the check is *flagged*.
+
+While ``smp_time`` counts up, the age of a waiting entry passes through 127
+before it can wrap, because ``max_age`` is at most 126, so an entry held for
+more than 128 periods is always caught. A break moves ``W`` at once and can
+leave an earlier period at any age, 0 included, so the entries that wait at a
+break are expired by the break itself. A cluster that the coverage stage
+takes in the first cycle after a break was checked with the old ``W`` and
+``D``. It keeps the result of that check, so its cluster header can be clear,
+and every data word of its job is flagged.
 
 Coverage
 --------
@@ -150,7 +165,9 @@ header. On a miss it sends an event header. It always sends its cluster header
 with the flag set and no data words.
 
 A slot is freed in the cycle after its sample time's age exceeds
-``max_age``. In that one cycle it can still be hit or replaced, and a
+``max_age``. A break frees every slot one edge after it takes effect, and a
+slot taken in the cycle between the two edges is freed with the others. In
+the one cycle before a slot is freed it can still be hit or replaced, and a
 replacement then counts as an eviction. A use, for the LRU order, is an
 allocation or any hit, flagged or not. After reset slot 0 is the least
 recently used. Coverage is exact while at most ``EVENTS_IN_FLIGHT - 1`` other
@@ -179,6 +196,12 @@ the macro. Jobs in the job queue and the running job keep a sticky expired bit
 like the queue entries. Once it is set, every later word of the job is
 flagged. The read itself still happens, and the data of a flagged word are
 undefined.
+
+A break sets the expired bit of every job that the coverage stage has pushed,
+the running job included, and of the job that it pushes in the first cycle
+after the break. It also flags the beats already on their way to the macros,
+so every data word that carries a sample whose read reaches the SRAM at or
+after the new period's first write is flagged.
 
 A 5 x 5 window of four samples away from the tile edge takes 24 beats for 25
 data words.
@@ -229,12 +252,13 @@ slots, then a cluster header, then the cluster's data words.
    55:0    four samples, sample ``k`` in bits ``14k+13:14k``
    ======= ===================================================
 
-A crystal with ``n <= 4`` samples takes one data word; fields of samples that
-were not requested are zero. With ``n > 4`` it takes two: the first carries
-samples 0 to 3, the second samples 4 to ``n-1``. Within a group the block
-sends every selected crystal's first word, in lane order (row, then column),
-and then, for ``n > 4``, every selected crystal's second word in the same
-order. A receiver tells the two words of a crystal apart by their order, since
+A crystal with ``n <= 4`` samples takes one data word, and the fields of
+samples that were not requested are zero. With ``n > 4`` it takes two. The
+first carries samples 0 to 3. The second carries sample 4 + ``k`` in bits
+``14k+13:14k``, and zero in the fields above sample ``n`` - 1. Within a group
+the block sends every selected crystal's first word, in lane order (row, then
+column), and then, for ``n > 4``, every selected crystal's second word in the
+same order. A receiver tells the two words of a crystal apart by their order, since
 a crystal index appears at most twice in one cluster.
 
 The cluster header's word count is the number of selected crystals, doubled
@@ -263,21 +287,26 @@ away from the tile edge, leave at one word per cycle, 27 cycles per event
 Usable trigger latency
 ----------------------
 
-A cluster is read without a flagged word when the age of its oldest sample at
-acceptance, on an idle block, satisfies
-``n <= age(t) <= max_age - ceil((B + 8) / 4)``, where ``B`` is its number of
-beats: ``2n`` for a 3 x 3 window away from the edge and ``6n`` for a 5 x 5
-window. The margin of 8 cycles covers the pipeline ahead of the first beat and
-the distance from the age check to the macro.
+On an idle block with ``out_ready`` high, a cluster is read without a flagged
+word when the age of its oldest sample at acceptance is at least ``n`` and at
+most the oldest age that the table below gives for its window and sample
+count. The table's latency is that age in periods of 34.04 ns. A smaller
+``max_age`` lowers every oldest age by the difference.
 
-The table gives this oldest age at the default ``max_age`` of each level, and
-the trigger latency it allows, which is that age in periods of 34.04 ns. For
-example, a 5 x 5 cluster of four samples takes 24 beats, so its margin is
-``ceil(32 / 4)`` = 8 periods, and at ``max_age`` = 120 it can be accepted up
-to 112 periods (3.81 us) after its first sample was written. A smaller
-``max_age`` lowers every oldest age by the difference. A window clipped at the
-tile edge, or one with groups that have nothing left to read, takes fewer
-beats, so the table's figures hold for it too.
+Because every beat rechecks the age, the distance from ``max_age`` down to the
+oldest age is the number of periods that can pass between the acceptance and
+the check of the cluster's last beat. It covers the pipeline ahead of the
+first beat and the walk, which takes ``2n`` beats for a 3 x 3 window away from
+the edge and ``6n`` for a 5 x 5 window. For example, a 5 x 5 cluster of four
+samples takes 24 beats and has a margin of 8 periods, so at ``max_age`` = 120
+it can be accepted up to 112 periods (3.81 us) after its first sample was
+written. With more than four samples every crystal leaves two data words, 50
+for a 5 x 5 window, and the lane buffer's credits hold the walk to the
+output's one word per cycle, so the walk can take longer than its beats. This
+is why six and seven samples have margins of 13 and 14 periods, close to the
+14 of eight samples. A window clipped at the tile edge, or one with groups
+that have nothing left to read, takes fewer beats and leaves fewer words, so
+the table's figures hold for it too.
 
 .. table:: Usable trigger latency at the default ``max_age`` (120 in ``srp``, 248 in ``srp256``)
 
@@ -297,8 +326,8 @@ beats, so the table's figures hold for it too.
    5 x 5    3        18     113          3.85 us   241            8.20 us
    5 x 5    4        24     112          3.81 us   240            8.17 us
    5 x 5    5        30     110          3.74 us   238            8.10 us
-   5 x 5    6        36     109          3.71 us   237            8.07 us
-   5 x 5    7        42     107          3.64 us   235            8.00 us
+   5 x 5    6        36     107          3.64 us   235            8.00 us
+   5 x 5    7        42     106          3.61 us   234            7.97 us
    5 x 5    8        48     106          3.61 us   234            7.97 us
    ======== ======== ====== ============ ========= ============== =========
 
@@ -327,33 +356,40 @@ read replaces bytes 2 to 5 with the register's value. A write takes effect
 when byte 5 arrives; a frame cut short writes nothing. Bytes after the sixth
 of a run pass unchanged. After the ring reset ends, bytes are dropped until
 ``ring_in_valid`` has been low for a cycle, so a frame that was in transit is
-lost whole. Idle and done frames
-pass unchanged. A read of an unused address returns zero, and writes to it or
-to a read-only register are ignored.
+lost whole. A low ``ring_in_valid`` at the rising ``clk_ring`` edge at which
+the ring leaves reset (the second after ``rst_ring_n`` rises) counts. A frame
+whose first byte is taken at the third edge is therefore served, and one whose
+first byte comes at the second edge or earlier is dropped whole. Idle and done
+frames pass unchanged. A read of an unused address returns zero, and writes to
+it or to a read-only register are ignored.
 
 .. table:: Registers
 
-   ======= =========== ===== ========= ==========================================
+   ======= =========== ===== ========= =============================================================
    Addr    Name        Kind  Reset     Content
-   ======= =========== ===== ========= ==========================================
+   ======= =========== ===== ========= =============================================================
    0x00    ID          RO    53525031  block identifier
    0x01    MAX_AGE     RW    120       bits 6:0; a written value above 126 is stored as 126
                                          (``srp256``: bits 7:0, reset 248, limit 254)
    0x02    SCRATCH     RW    0         32 bits for the ring's own tests
-   0x10    CLUSTERS    RO    0         clusters accepted, 16 bits, wraps
-   0x11    WORDS       RO    0         words transferred on ``out_*``, 16 bits
-   0x12    FLAGGED     RO    0         flagged clusters, 16 bits
-   0x13    EVICTIONS   RO    0         slots taken from a valid event, 16 bits
-   ======= =========== ===== ========= ==========================================
+   0x10    CLUSTERS    RO    0         clusters accepted in bits 15:0 (wraps), bits 31:16 zero
+   0x11    WORDS       RO    0         words transferred on ``out_*`` in bits 15:0, bits 31:16 zero
+   0x12    FLAGGED     RO    0         flagged clusters in bits 15:0, bits 31:16 zero
+   0x13    EVICTIONS   RO    0         slots taken from a valid event in bits 15:0, bits 31:16 zero
+   ======= =========== ===== ========= =============================================================
 
-``MAX_AGE`` crosses to the core through a toggle handshake: a write flips a
-request bit, the core synchronizes it and captures the value when it sees the
-flip. The core uses the new value from at most 6 ``clk_core`` cycles after the
-write's byte 5 is taken. The status counters cross the other way: the core
-loads a snapshot of all four and flips a request, the ring captures it and
-flips an acknowledge, and the core then loads the next snapshot. A status read
-returns a snapshot taken within the last 1 us, and both bytes of a 16-bit
-counter come from one snapshot.
+``MAX_AGE`` crosses to the core through a toggle handshake. A write flips a
+request bit, the core passes it through a two-flop synchronizer and captures
+the register's value at the edge after it sees the flip. One edge later the
+core loads the copy that it uses from the capture, limited to 126, so the new
+value is in use from the fourth or fifth rising ``clk_core`` edge after the
+``clk_ring`` edge that takes the write's byte 5, within 6 ``clk_core`` cycles.
+The status counters cross the other way: the core loads a snapshot of all
+four and flips a request, the ring captures it and flips an acknowledge, and
+the core then loads the next snapshot. A status read returns a snapshot that
+the core took within the 1 us before the node received byte 4 of the frame
+(the counter's high byte), and the low byte is held from that cycle, so both
+bytes of a 16-bit counter come from one snapshot.
 
 Resets
 ======
@@ -401,8 +437,10 @@ own clock edges.
 Clusters and words that were inside the core when ``rst_core_n`` was asserted
 are lost. In the up to 3 cycles between a reset's assertion and the
 synchronous clear, a capture that coincides with it may take a mix of old and
-reset bits; ``MAX_AGE`` values above 126 are then read as 126 (above 254 as
-254 in ``srp256``), and a status read in that time may return any value.
+reset bits. The core limits its captured ``MAX_AGE`` copy before it uses it,
+so a mixed value above 126 is used as 126 (above 254 as 254 in ``srp256``)
+until the clear returns the copy to its reset value. A status read in that
+time may return any value.
 
 Each reset must be held low for at least 4 ``clk_ring`` cycles (400 ns), which
 covers the two-flop clear in the other domain and the handshake flop behind
@@ -545,9 +583,10 @@ registers to meet the gated branches; they are taken out one at a time while
 the latest register arrives earlier and the spread does not grow (two of four
 in run 14, which brought the latest register from 3.09 to 2.90 ns, estimated
 at the clock-tree stage). The ECO judges register clock pins again on
-extracted wires at 0.15 ns at the slow corner, where a wire-made edge reads
-0.83 of its slow value at the typical corner, and mends them the same way. Each facing pair of macros gets a buffered
-line of its own from the ``clk_core`` mux, ahead of the register tree's root
+extracted wires at 0.18 ns at the slow corner, which is the 150 ps typical
+limit at the 0.83 ratio of a wire-made edge between the typical and slow
+corners, and mends them the same way. Each facing pair of macros gets a
+buffered line of its own from the ``clk_core`` mux, ahead of the register tree's root
 buffer, with a ``sg13g2_buf_8`` at the mux and a ``sg13g2_buf_16`` every
 450 um after it, and small buffers ahead of the line bring its pins to the
 planned arrival. Taken from the root buffer's output, the lines arrived
@@ -741,6 +780,7 @@ instead of 7.
    bank macro                                       512 x 32                   1024 x 32
    bank word address of beat ``k``, period ``p``    ``{p[6:0], k[1:0]}``       ``{p[7:0], k[1:0]}``
    age of period ``p``                              ``(W - p) mod 128``        ``(W - p) mod 256``
+   ``smp_time`` after ``p`` without a break         ``(p + 1) mod 128``        ``(p + 1) mod 256``
    age rewritten in the next period                 127                        255
    largest depth ``D``                              127                        255
    ``MAX_AGE`` bits                                 6:0                        7:0
@@ -834,11 +874,10 @@ at most 254, because age 255 is rewritten within the next period, as age 127
 is in the base.
 
 A value above 254 written to ``MAX_AGE`` is stored as 254. A ring reset
-returns the core's copy to 248, and a core copy above 254 after a mixed
-capture is read as 254. The reset value of 248 keeps the base's look-ahead. A
-cluster ``k`` periods ahead of the write period has age ``256 - k``, so at 248
-every cluster up to seven periods ahead is flagged, as 120 does out of 128 in
-the base.
+returns the core's copy to 248, and a mixed capture above 254 is used as
+254. The reset value of 248 keeps the base's look-ahead. A cluster ``k``
+periods ahead of the write period has age ``256 - k``, so at 248 every cluster
+up to seven periods ahead is flagged, as 120 does out of 128 in the base.
 
 The depth ``D`` counts to 255. If it stopped at 127, as in the base,
 ``min(max_age, D)`` could never exceed 127, so every cluster older than 127
@@ -846,9 +885,10 @@ periods would be flagged and sent with its headers and no data words, and the
 derivative would read no further back than the base (row D1 of the design
 review).
 
-Because ``max_age`` is at most 254, the age of a waiting queue entry, window
-register or job passes through 255 before it wraps, so its sticky expired bit
-catches any wait of more than 256 periods. The coverage slots keep an 8-bit
+While ``smp_time`` counts up, the age of a waiting queue entry, window
+register or job passes through 255 before it wraps, because ``max_age`` is at
+most 254, so its sticky expired bit catches any wait of more than 256 periods.
+A break expires them as in the base. The coverage slots keep an 8-bit
 sample time, and a hit still needs the tag and the time to match. The compare
 is one bit wider, and the coverage loop still closes in one cycle.
 ``EVENTS_IN_FLIGHT`` stays 4.

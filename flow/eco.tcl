@@ -36,6 +36,7 @@ source $::env(SRP_FLOW)/clock_procs.tcl
 set srp_clock::serial [expr {1000 * ($round eq "final" ? 0 : $round)}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
+source $::env(SRP_FLOW)/route_capacity.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set footprint {}
 if {[info exists ::env(MATCH_CELL_FOOTPRINT)] && $::env(MATCH_CELL_FOOTPRINT)} {

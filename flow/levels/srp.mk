@@ -13,10 +13,14 @@ SRP_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
 export SRP_CORE_WIDTH = 1746.24
 export SRP_CORE_HEIGHT = 2271.78
 
-# Global route holds back 60% of Metal2 and 45% of Metal3. At 65% and 50%
-# the spine overflowed by one track where the lower bank channel meets it,
-# in 10 to 20 gcells of packer logic that global route could not clear in
-# 140 iterations; at 60% and 45% it routed the same placement without
-# overflow, at 22.7% of the resources (run 29)
-export SRP_ADJUST_METAL2 = 0.60
-export SRP_ADJUST_METAL3 = 0.45
+# Global route holds back 60% of Metal2 and 45% of Metal3, against the 65%
+# and 50% that placement and the clock tree see. At 65% and 50% the spine
+# overflowed by one to six tracks where the lower bank channel meets it,
+# among the crossbar's select logic at the spine's west edge, and global
+# route did not clear it in 140 iterations (run 29). On the same clock-tree
+# database the lower shares routed without overflow in 26 iterations, at
+# 22.7% of the resources. Placed with the lower shares as well, the spine
+# overflowed again at bank 1's corner (run 31), so placement keeps the old
+# ones.
+export SRP_ROUTE_METAL2 = 0.60
+export SRP_ROUTE_METAL3 = 0.45

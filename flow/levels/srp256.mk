@@ -13,7 +13,8 @@ SRP_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 export SRP_CORE_WIDTH = 2098.56
 export SRP_CORE_HEIGHT = 2729.16
 
-# Global route holds back 65% of Metal2 and 50% of Metal3; the spine, twice
-# as wide as the base's, routes without overflow (run 30)
-export SRP_ADJUST_METAL2 = 0.65
-export SRP_ADJUST_METAL3 = 0.5
+# Global route holds back 65% of Metal2 and 50% of Metal3, as placement
+# does; the spine, twice as wide as the base's, routes without overflow
+# (run 30)
+export SRP_ROUTE_METAL2 = 0.65
+export SRP_ROUTE_METAL3 = 0.5
