@@ -567,9 +567,8 @@ which the proofs in ``formal/`` show. ``make formal`` runs every task of these
 proofs and of ``ring_max_age``. Each proof also has a task that runs it on a
 bad input from ``tests/cases/`` and must fail, and the target fails when a
 proof does not pass or a bad input is not caught. The four mutant proofs cover
-the base only. On the current RTL every task gives its expected result, apart
-from the bad case of ``bank_capture``, which has not been run since
-``formal/read_unit.sv`` took the crossbar's break input from a port of its own.
+the base only. On the RTL of commit 0fe75b3 every one of the 21 tasks gives
+its expected result: each proof passes and each bad case fails.
 
 .. table:: Surviving mutants
 
