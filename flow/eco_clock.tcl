@@ -119,12 +119,19 @@ proc srp_eco_clock::remove_trim {inst} {
 }
 
 # One more trim buffer in front of a load, beside it
+# A name that an earlier round took gets a suffix, since the database
+# refuses a second instance of one name (run 32's second round).
 proc srp_eco_clock::add_trim {load_iterm prefix serial} {
   set block [ord::get_db_block]
   set net [$load_iterm getNet]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
-  set inst [odb::dbInst_create $block $master ${prefix}_buf_eco_$serial]
-  set output [odb::dbNet_create $block ${prefix}_net_eco_$serial]
+  set name $serial
+  set copy 0
+  while {[$block findInst ${prefix}_buf_eco_$name] ne "NULL" || [$block findNet ${prefix}_net_eco_$name] ne "NULL"} {
+    set name ${serial}_[incr copy]
+  }
+  set inst [odb::dbInst_create $block $master ${prefix}_buf_eco_$name]
+  set output [odb::dbNet_create $block ${prefix}_net_eco_$name]
   $output setSigType CLOCK
   lassign [$load_iterm getAvgXY] -> x y
   $inst setLocation $x $y
