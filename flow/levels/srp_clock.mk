@@ -4,9 +4,11 @@
 # mean at the slow corner, in ns
 export SRP_SRAM_OFFSET = -1.3
 
-# The tree builder's delay buffers stay as they are: release 1.2's tree met
-# the insertion delay with them
-export SRP_LATE_BRANCHES = 0
+# Delay buffers ahead of clock-gate branches whose registers all arrive late
+# come out after the tree (flow/clock_procs.tcl): with them the latest
+# register of run 35 arrived at 3.126 ns at sign-off, against the
+# specification's 3.0 ns
+export SRP_LATE_BRANCHES = 1
 
 # Hold margin of the ECO's hold repair, in ns: the schedule's tolerance
 export SRP_ECO_HOLD_MARGIN = 0.15
