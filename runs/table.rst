@@ -39,4 +39,10 @@ Run  Record                       Stage reached       WNS (ns)  TNS (ns)  Hold  
 26   26_srp256_rejected.rst       ECO, stopped        +0.304    0.00      +0.117  0         \-   \-
 27   27_base_release.rst          ECO, sign-off PASS  +0.372    0.00      +0.076  0         0    812,428
 28   28_srp256_release.rst        ECO, sign-off PASS  +0.295    0.00      +0.121  0         0    835,382
+29   29_base_overflow.rst         GRT, stopped        \-        \-        \-      \-        \-   \-
+30   30_srp256_stopped.rst        ECO, stopped        +0.289    0.00      +0.137  0         \-   \-
+31   31_base_lower_shares.rst     global route, FAIL  \-        \-        \-      57        \-   \-
+32   32_base_eco_name.rst         ECO, stopped        +0.328    0.00      +0.083  0         \-   \-
+33   33_srp256_release.rst        ECO, sign-off PASS  +0.329    0.00      +0.160  0         0    845,463
+35   35_base_insertion.rst        ECO, checks FAIL    +0.308    0.00      +0.099  0         0    822,633
 ===  ===========================  ==================  ========  ========  ======  ========  ===  ==========

@@ -257,8 +257,10 @@ if need(["VDD_short", "power_mw", "ir_VDD_mv", "ir_VSS_mv", "die_width", "VDD_ro
     for rail in ("VDD", "VSS"):
         v[f"ir_{rail}_drop"] = f"{values[f'ir_{rail}_mv']} mV ({values[f'ir_{rail}_pct']}%)"
         v[f"ir_{rail}_where"] = f"x = {values[f'ir_{rail}_x']}, y = {values[f'ir_{rail}_y']} um"
-        if not values[f"ir_{rail}_cell"].startswith(("clkbuf", "sram_clock_buf")):
-            problems.append(f"worst {rail} cell {values[f'ir_{rail}_cell']} is not a clock buffer: the text says so")
+    cells = [values[f"ir_{rail}_cell"] for rail in ("VDD", "VSS")]
+    v["ir_worst_cells"] = f"The worst cells are ``{cells[0]}`` on VDD and ``{cells[1]}`` on VSS"
+    if all(cell.startswith(("clkbuf", "sram_clock_buf")) for cell in cells):
+        v["ir_worst_cells"] += ", both clock buffers"
     v["ir_max_pct"] = f"{max(float(values['ir_VDD_pct']), float(values['ir_VSS_pct'])):.3f}"
     if float(v["ir_max_pct"]) >= 0.1:
         problems.append(f"IR drop {v['ir_max_pct']}% is not within the block's 0.1% claim")
