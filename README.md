@@ -18,25 +18,34 @@ derivative's design file), sets the time fields, bank addresses, depth and
 `MAX_AGE`, and picks the bank wrapper; the top module is `srp` at both levels.
 The specification's section Derivative srp256 lists every difference.
 
-![Routed layout of the base (run 21): banks in two columns, FIFO pair at the south-east, logic in the spine and the band north of the macros](runs/srp_routed.png)
-![Routed layout of srp256 (run 28): the same organization on a die 0.35 mm wider and 0.46 mm taller, with a spine twice as wide](runs/srp256_routed.png)
+![Routed layout of the base (run 21, release 1.2): banks in two columns, FIFO pair at the south-east, logic in the spine and the band north of the macros](runs/srp_routed.png)
+![Routed layout of srp256 (run 33): the same organization on a die 0.35 mm wider and 0.46 mm taller, with a spine twice as wide](runs/srp256_routed.png)
 
-**Status: release 1.3 signed off at both levels (SIGNOFF PASS), commit
-cf1b788.** One uninterrupted `make LEVEL=srp256 signoff` and one `make
-signoff` from clean clones of that commit, with `build/` empty and no commit
-during the runs, side by side on 8 threads each, gave SIGNOFF PASS with
-nothing pending and every project check passing at both levels: run 28 for
-srp256 (120 minutes) and run 27 for the base (129 minutes). `signoff run
-signoff/srp256.toml --release` passes on run 28's database, `make LEVEL=srp256
-views` builds and checks every view, and doc/integration-srp256.rst,
-doc/skew_schedule-srp256.rst and doc/hold_report-srp256.rpt were generated
-from run 28 (doc/release-1.3.rst). The base's final database is byte-identical
-to run 23's, and its figures are within a few picoseconds of release 1.2's
-(run 21); its hand-off documents in doc/ are still release 1.2's. The layout
-pictures are run 21's (base) and run 28's (srp256).
+**Status: release 1.3.1, srp256 signed off (SIGNOFF PASS) from commit
+0fe75b3; the base not yet.** The release mends two faults that let wrong
+data out unflagged: a jump in `smp_time` now expires every cluster, job and
+event slot from before it, and the core limits its own `MAX_AGE` copy after
+the capture (doc/release-1.3.1.rst). Both levels were laid out again.
+
+- srp256: one uninterrupted `make LEVEL=srp256 signoff` in a clean clone of
+  0fe75b3, with `build/` empty (run 33, 173 minutes beside other runs), gave
+  SIGNOFF PASS with nothing pending and every project check passing. `signoff
+  run signoff/srp256.toml --release` passes, `make LEVEL=srp256 views` builds
+  and checks every view, and doc/integration-srp256.rst,
+  doc/skew_schedule-srp256.rst and doc/hold_report-srp256.rpt were generated
+  from run 33.
+- The base: run 35 (`make signoff` at f4b8931 in the clone of run 32, whose
+  stages up to the routed database were unchanged in content, so only the
+  ECO and sign-off ran) gave SIGNOFF PASS and every project check but the
+  clock report: the clk_core insertion delay is 3.126 ns against the
+  specification's 3.0 ns. Run 36 rebuilds the base from the clock tree at
+  2e36a95, with the delay buffers ahead of late branches taken out as in
+  srp256. The base's hand-off documents and views in doc/ are still release
+  1.2's (run 21) and describe the RTL before this release.
 
 Open, with cause:
 
+- The base's insertion delay (run 35), above.
 - The clock pins' wires of double width are routed again from scratch in
   every ECO pass, since the router's incremental pass cut them without an
   error (runs 19 and 20). This works around the router, it does not mend
@@ -48,81 +57,80 @@ Open, with cause:
 - srp256 keeps the base's block identifier (`ID` reads 53525031 at both
   levels), so a ring master cannot tell the levels apart by it
   (doc/interface.rst).
-- In srp256 the ECO's first two rounds lost 0.026 to 0.042 ns of the macro
-  inputs' hold between estimate and route, so it takes all three rounds to
-  reach the 0.15 ns (run 28: +0.174 ns). The ECO's hold margin of 0.17 ns
-  also added 670 hold cells, most on scan paths (3.82% of cell area).
-- The base's hand-off documents (integration notes, skew schedule, hold
-  report) and views were not regenerated from run 27, whose database only
-  its ECO changed.
+- The base's macro inputs hold at 0.151 ns after three ECO rounds (run 35),
+  one picosecond above the schedule's 0.15 ns, since routing took back what
+  each round's estimate gained.
+- The jump run's known weaknesses are listed in doc/verification.rst
+  (Limits of the bench).
 
-Closed since release 1.2: the derivative srp256; the packer's sample-0 flag
-mutant, caught by the edges run, which upsets stored bits through the
-project's own SRAM models (doc/verification.rst), so its pending row is gone;
-and a data transition limit of the block's own, 1.5 ns at every corner, in
-the sign-off constraints of both levels, which the ECO mends against (the
-specification, section Clocks and modes).
+Closed since release 1.3: the two faults above, each with a test that fails
+on release 1.3's RTL (the bench run `jump` at both levels and the proof
+`formal/ring_max_age.sby`); the usable-latency rows of 5 x 5 windows with six
+and seven samples, the ECO's clock-pin threshold and five statements at the
+ports in the specification and interface; global route's capacity in the
+base, where the lower bank channel meets the spine (runs 29, 31, 32); and
+the ECO's naming of trim buffers in later rounds (run 32).
 
 ## Targets, `srp`
 
-Figures from run 27 (`make signoff` at commit cf1b788, byte-identical in
-its final database to run 23) unless another run is named. Release 1.2's
-figures, from run 21, are in doc/release-1.2.rst.
+Figures from run 35 (the base at commit f4b8931, RTL of release 1.3.1)
+unless another run is named. One target is missed. Release 1.3's figures,
+from run 27, are in doc/release-1.3.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 27, bench workload run |
-| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 27, bench workload run |
-| Placed instances (ties apart) | about 29,000 (ceiling 58,000) | 38,509 (and 6,588 ties) | run 27, sign-off's instance count |
-| Starting utilization | 52% | 51.96% | run 27, own utilization report |
-| Die area | 4,053,000 um2 | 4,052,934 um2 (1766.40 x 2294.46 um) | run 27, sign-off |
-| Coverage check, read issue and bitmap update | one cycle | one cycle, at +0.402 ns setup slack on its loop (func, slow corner) | run 27, sign-off timing |
-| Setup slack, slow corner, extracted | 0 | +0.372 ns (func); shift +19.28 ns | run 27, sign-off |
-| Hold slack, slow and fast corners | 0 | +0.087 ns (func, fast corner), +0.076 ns (shift, fast); +0.382 ns at the slow corner | run 27, sign-off |
-| Macro input hold, both corners | 0.15 ns (schedule tolerance) | +0.176 ns fast (FIFO `A_DIN[1]`), +0.403 ns slow | run 27, own macro-hold check |
-| clk_core insertion delay, late | 3.0 ns | 2.843 ns | run 27, own clock report on sign-off's SPEF |
-| Skew within a domain | 0.6 ns | 0.562 ns func, 0.562 ns shift | run 27, own clock report |
-| `sram_early` mean, plan -1.3 ns | within 0.15 ns, each pin within 1.5 ns | -1.236 ns (0.064 late), pins -1.304 to -1.025 ns | run 27, own clock report |
-| `clk_ring` under `clk_scan`, plan at the `clk_core` mean | within 0.15 ns | +0.068 ns | run 27, own clock report |
-| Hold buffers | under 8% of cell area | 2.33% (1,160 cells) | run 27, own hold report |
-| Static IR drop | 3% per rail | 0.051% (0.61 mV), fed at the chip grid's TopMetal2 crossings | run 27, sign-off |
-| Power on the workload, typical corner | 77.0 mW (release 1.2 goal) | 76.702 mW (release 1.1: 85.713) | run 27, sign-off's power step and `scripts/power_report.py` |
-| Data transition, slow corner | 1.5 ns (the block's own) | worst 1.473 ns, no pin over | run 27, sign-off's parasitics |
-| Slew, capacitance, fanout | kit and SDC limits | no miss at any corner | run 27, sign-off |
-| Clock-pin slew, typical | 150 ps | 102.3 ps | run 27, sign-off |
-| DRC, LVS | no violation | 0 DRC (1,858 s), LVS clean | run 27, sign-off |
-| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | run 27, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 27, sign-off; formal/ |
+| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 35, bench workload run |
+| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 35, bench workload run |
+| Placed instances (ties apart) | about 29,000 (ceiling 58,000) | 39,806 (and 6,595 ties) | run 35, final database |
+| Starting utilization | 52% | 52.20% | run 35, own utilization report |
+| Die area | 4,053,000 um2 | 4,052,934 um2 (1766.40 x 2294.46 um) | run 35, sign-off |
+| Coverage check, read issue and bitmap update | one cycle | one cycle, setup met at the slow corner | run 35, sign-off timing |
+| Setup slack, slow corner, extracted | 0 | +0.308 ns (func); shift +18.82 ns | run 35, sign-off |
+| Hold slack, slow and fast corners | 0 | +0.113 ns (func, fast corner), +0.099 ns (shift, fast); +0.344 ns at the slow corner | run 35, sign-off |
+| Macro input hold, both corners | 0.15 ns (schedule tolerance) | +0.151 ns fast (FIFO `A_DIN[5]`), +0.374 ns slow | run 35, own macro-hold check |
+| clk_core insertion delay, late | 3.0 ns | **3.126 ns, missed** | run 35, own clock report on sign-off's SPEF |
+| Skew within a domain | 0.6 ns | 0.534 ns func, 0.534 ns shift | run 35, own clock report |
+| `sram_early` mean, plan -1.3 ns | within 0.15 ns, each pin within 1.5 ns | -1.237 ns (0.063 late), pins -1.350 to -0.954 ns | run 35, own clock report |
+| `clk_ring` under `clk_scan`, plan at the `clk_core` mean | within 0.15 ns | +0.061 ns | run 35, own clock report |
+| Hold buffers | under 8% of cell area | 2.36% (1,189 cells) | run 35, own hold report |
+| Static IR drop | 3% per rail | 0.042% (0.50 mV), fed at the chip grid's TopMetal2 crossings | run 35, sign-off |
+| Power on the workload, typical corner | 77.0 mW (release 1.2 goal) | 76.515 mW | run 35, sign-off's power step and `scripts/power_report.py` |
+| Slew, capacitance, fanout, data transition 1.5 ns | kit, SDC and the block's own limits | no miss at any corner | run 35, sign-off |
+| Clock-pin slew, typical | 150 ps | 102.2 ps | run 35, sign-off |
+| DRC, LVS | no violation | 0 DRC (2,053 s), LVS clean | run 35, sign-off |
+| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | run 35, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 35, sign-off; formal/ |
 
 ## Targets, `srp256`
 
-Figures from run 28 (`make LEVEL=srp256 signoff` at commit cf1b788) unless
+Figures from run 33 (`make LEVEL=srp256 signoff` at commit 0fe75b3) unless
 another run is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 28, bench workload run |
-| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 28, bench workload run |
-| Reads at the derivative's depth | clusters up to `max_age` old read, older flagged | ages 1, 128, 200, `max_age` and `max_age` + 1 on steady sampling, header time checked | run 28, bench `window` and `ages` runs |
-| Placed instances (ties apart) | ceiling 58,000 | 39,980 (and 6,624 ties) | run 28, sign-off's instance count |
-| Starting utilization | 52% | 51.99% | run 28, own utilization report |
-| Die area | 5,900,000 um2 | 5,830,378 um2 (2118.72 x 2751.84 um) | run 28, sign-off |
-| Setup slack, slow corner, extracted | 0 | +0.295 ns (func); shift +19.21 ns | run 28, sign-off |
-| Hold slack, slow and fast corners | 0 | +0.121 ns (fast corner, both modes); +0.387 ns at the slow corner | run 28, sign-off |
-| Macro input hold, both corners | 0.15 ns (schedule tolerance) | +0.174 ns fast (bank 7 `B_ADDR[2]`), +0.387 ns slow | run 28, own macro-hold check |
-| clk_core insertion delay, late | 3.0 ns | 2.731 ns | run 28, own clock report on sign-off's SPEF |
-| Skew within a domain | 0.6 ns | 0.364 ns func, 0.369 ns shift | run 28, own clock report |
-| `sram_early` mean, plan -1.15 ns | within 0.15 ns, each pin within 1.5 ns | -1.094 ns (0.056 late), pins -1.207 to -1.016 ns | run 28, own clock report |
-| `clk_ring` under `clk_scan`, plan at the `clk_core` mean | within 0.15 ns | +0.059 ns | run 28, own clock report |
-| Hold buffers | under 8% of cell area | 3.82% (1,951 cells) | run 28, own hold report |
-| Static IR drop | 3% per rail | 0.049% (0.59 mV), fed at the chip grid's TopMetal2 crossings | run 28, sign-off |
-| Power on the workload, typical corner | no goal; reported against the base | 92.067 mW (base 76.701 mW, release 1.2); macros 71.35 mW | run 28, `scripts/power_report.py` |
-| Data transition, slow corner | 1.5 ns (the block's own) | worst 1.449 ns, no pin over | run 28, sign-off's parasitics |
-| Slew, capacitance, fanout | kit and SDC limits | no miss at any corner | run 28, sign-off |
-| Clock-pin slew, typical | 150 ps | 104.7 ps | run 28, sign-off |
-| DRC, LVS | no violation | 0 DRC (2,165 s), LVS clean | run 28, sign-off |
-| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | run 28, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | run 28, sign-off |
+| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 33, bench workload run |
+| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 33, bench workload run |
+| Reads at the derivative's depth | clusters up to `max_age` old read, older flagged | ages 1, 128, 200, `max_age` and `max_age` + 1 on steady sampling, header time checked | run 33, bench `window` and `ages` runs |
+| Placed instances (ties apart) | ceiling 58,000 | 41,107 (and 6,632 ties) | run 33, final database |
+| Starting utilization | 52% | 52.14% | run 33, own utilization report |
+| Die area | 5,900,000 um2 | 5,830,378 um2 (2118.72 x 2751.84 um) | run 33, sign-off |
+| Coverage check, read issue and bitmap update | one cycle | one cycle, setup met at the slow corner | run 33, sign-off timing |
+| Setup slack, slow corner, extracted | 0 | +0.329 ns (func); shift +18.88 ns | run 33, sign-off |
+| Hold slack, slow and fast corners | 0 | +0.169 ns (func, fast corner), +0.160 ns (shift, fast); +0.410 ns at the slow corner | run 33, sign-off |
+| Macro input hold, both corners | 0.15 ns (schedule tolerance) | +0.174 ns fast (bank 4 `A_DIN[17]`), +0.410 ns slow | run 33, own macro-hold check |
+| clk_core insertion delay, late | 3.0 ns | 2.666 ns | run 33, own clock report on sign-off's SPEF |
+| Skew within a domain | 0.6 ns | 0.412 ns func, 0.412 ns shift | run 33, own clock report |
+| `sram_early` mean, plan -1.15 ns | within 0.15 ns, each pin within 1.5 ns | -1.057 ns (0.093 late), pins -1.222 to -0.941 ns | run 33, own clock report |
+| `clk_ring` under `clk_scan`, plan at the `clk_core` mean | within 0.15 ns | +0.038 ns | run 33, own clock report |
+| Hold buffers | under 8% of cell area | 3.80% (1,963 cells) | run 33, own hold report |
+| Static IR drop | 3% per rail | 0.045% (0.54 mV), fed at the chip grid's TopMetal2 crossings | run 33, sign-off |
+| Power on the workload, typical corner | no goal; reported against the base | 92.337 mW (base 76.701 mW, release 1.2); macros 71.35 mW | run 33, `scripts/power_report.py` |
+| Data transition, slow corner | 1.5 ns (the block's own) | worst 1.448 ns, no pin over | run 33, sign-off's parasitics |
+| Slew, capacitance, fanout | kit and SDC limits | no miss at any corner | run 33, sign-off |
+| Clock-pin slew, typical | 150 ps | 115.9 ps | run 33, sign-off |
+| DRC, LVS | no violation | 0 DRC (2,591 s), LVS clean | run 33, sign-off |
+| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | run 33, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | run 33, sign-off |
 
 ## Layout of the repository
 
@@ -161,8 +169,8 @@ illegal macro, an unconnected supply or a port buffer away from its pin), every
 project check on its bad inputs (`make check-cases` and `make own-checks-cases`),
 and `signoff run --early` on the placed database. For srp256 it runs the same
 function checks, the flow through global placement with its checks, and the
-early sign-off. `.ci/run` in a fresh clone of commit b17ac67 with an empty
-HOME passed all eight steps in 27 minutes, run at the lowest priority beside
+early sign-off. `.ci/run` in a fresh clone of commit 776d85d with an empty
+HOME passed all eight steps in 25 minutes, run at the lowest priority beside
 two 8-thread sign-off runs.
 
 Every target takes the level: `LEVEL=srp256` selects the derivative, with its
@@ -172,7 +180,9 @@ results under `build/srp256/`; without it the base is built under `build/`.
 (`make own-checks`: X check, scan flush, clock report and skew schedule, hold
 buffers, utilization, TopMetal2, macro input hold, and power by class and
 unit, against the 77.0 mW goal for the base and against release 1.2's base
-for srp256) on sign-off's extraction. On this machine it took 129 minutes for the base (run 27) and 120 for srp256 (run 28), the two side by side on 8 threads each. Other targets:
+for srp256) on sign-off's extraction. On this machine it took 129 minutes for the base
+(run 27) and 120 for srp256 (run 28), the two side by side on 8 threads each;
+run 33 took 173 minutes beside two other runs. Other targets:
 `make synth`, `make floorplan`, `make outline` (the outline that gives 52%
 at 1.3 from the level's synthesis), `make place`, `make cts`, `make route`,
 `make finish`, `make eco`, `make views` (GDS, LEF, Liberty per corner,
