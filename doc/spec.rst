@@ -582,7 +582,9 @@ builder also puts a chain of delay buffers ahead of the root of the ungated
 registers to meet the gated branches; they are taken out one at a time while
 the latest register arrives earlier and the spread does not grow (two of four
 in run 14, which brought the latest register from 3.09 to 2.90 ns, estimated
-at the clock-tree stage). The ECO judges register clock pins again on
+at the clock-tree stage). Delay buffers ahead of clock-gate branches whose
+registers all arrive late come out too, as section Derivative srp256
+describes. The ECO judges register clock pins again on
 extracted wires at 0.18 ns at the slow corner, which is the 150 ps typical
 limit at the 0.83 ratio of a wire-made edge between the typical and slow
 corners, and mends them the same way. Each facing pair of macros gets a
@@ -961,4 +963,5 @@ the same point. Routed, the base's latest register came 0.11 ns below that
 estimate (run 21). The lines of the two northern groups and the FIFO pair,
 1,418 to 1,585 um long, cannot reach the plan and arrive up to 0.13 ns late,
 so the group's mean is 0.10 ns from its plan on the placed tree. The base's
-tree is built as in release 1.2, without this step.
+tree takes the same step, since without it the base's latest register
+arrived at 3.126 ns at sign-off (run 35).
