@@ -13,12 +13,14 @@ pending, every project check passes, ``signoff run signoff/srp256.toml
 --release`` passes, and its views, integration notes, skew schedule and
 hold-cell report are generated from run 33.
 
-The base is not signed off yet. Run 35 (commit f4b8931) passes sign-off and
-every project check but the clock report, whose clk_core insertion delay
-reads 3.126 ns against the specification's 3.0 ns. Run 36 (commit 2e36a95)
-rebuilds the base from the clock tree with the late-branch step that srp256
-uses. Until it passes, the base's hand-off documents and views in doc/ are
-release 1.2's (run 21) and describe the RTL before this release.
+The base is not signed off in this release. Run 35 (commit f4b8931) passes
+sign-off and every project check but the clock report, whose clk_core
+insertion delay reads 3.126 ns against the specification's 3.0 ns. Run 36
+(commit 2e36a95) rebuilt the base from the clock tree with the late-branch
+step that srp256 uses: the insertion delay is 2.945 ns, but the
+``sram_early`` mean is 0.153 ns from its plan against the schedule's 0.15 ns.
+The base's hand-off documents and views in doc/ are release 1.2's (run 21)
+and describe the RTL before this release.
 
 What changed since release 1.3
 ===============================
@@ -124,8 +126,8 @@ Sign-off verdicts
           ``make signoff``                 ``--release`` PASS
    35     f4b8931, base, ECO and           SIGNOFF PASS; clock report fails (insertion 3.126 ns)
           sign-off in run 32's clone
-   36     2e36a95, base, from the clock    running
-          tree in run 32's clone
+   36     2e36a95, base, from the clock    insertion 2.945 ns; ``sram_early`` 0.153 ns from plan
+          tree in run 32's clone           (clock report fails)
    ====== ================================ ================================================================
 
 ``.ci/run`` in a fresh clone of commit 776d85d with an empty HOME passed all
@@ -134,8 +136,10 @@ eight steps in 25 minutes, at the lowest priority beside two sign-off runs.
 Open items
 ==========
 
-- The base's clk_core insertion delay (run 35) and its hand-off documents
-  and views, which run 36 is to close.
+- The base's clock schedule (runs 35 and 36) and, with it, its sign-off,
+  hand-off documents and views. The SRAM lines must come a few picoseconds
+  earlier, or the base's ``sram_early`` offset be planned nearer the
+  register mean, which needs a rebuild from the clock tree.
 - The clock pins' wires of double width are routed again from scratch in
   every ECO pass, since the router's incremental pass cut them without an
   error (runs 19 and 20). This works around the router.

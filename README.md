@@ -38,14 +38,22 @@ the capture (doc/release-1.3.1.rst). Both levels were laid out again.
   stages up to the routed database were unchanged in content, so only the
   ECO and sign-off ran) gave SIGNOFF PASS and every project check but the
   clock report: the clk_core insertion delay is 3.126 ns against the
-  specification's 3.0 ns. Run 36 rebuilds the base from the clock tree at
+  specification's 3.0 ns. Run 36 rebuilt the base from the clock tree at
   2e36a95, with the delay buffers ahead of late branches taken out as in
-  srp256. The base's hand-off documents and views in doc/ are still release
-  1.2's (run 21) and describe the RTL before this release.
+  srp256: its insertion delay is 2.945 ns, but the register mean moved
+  0.17 ns earlier while the SRAM lines did not, and the `sram_early` mean is
+  now 0.153 ns from its plan against the schedule's 0.15 ns (the own clock
+  report on sign-off's extraction of run 36). The base is therefore not
+  signed off in this release. Its hand-off documents and views in doc/ are
+  still release 1.2's (run 21) and describe the RTL before this release.
 
 Open, with cause:
 
-- The base's insertion delay (run 35), above.
+- The base's clock schedule: insertion delay 3.126 ns in run 35, and with
+  the late-branch step `sram_early` 0.153 ns from its plan in run 36 against
+  0.15. The SRAM lines must come a few picoseconds earlier, or the base's
+  offset be planned nearer the register mean (setup has 0.44 ns of room),
+  which needs a rebuild from the clock tree (runs/36_base_late_branches.rst).
 - The clock pins' wires of double width are routed again from scratch in
   every ECO pass, since the router's incremental pass cut them without an
   error (runs 19 and 20). This works around the router, it does not mend
