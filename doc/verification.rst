@@ -540,12 +540,9 @@ simulation cannot reach that limit, because the ring-side register never holds
 a value above it, and only a capture that meets a ring reset in silicon can
 mix one. The proof ``ring_max_age`` covers it (see MAX_AGE copy in the core).
 
-Coverage and mutants have not been run at ``srp256`` on the current RTL and
-bench. On the RTL before the break rule the bench caught 26 of the 30 there
-(one proved equivalent, and one set aside by the check's rule for RAM pins)
-and 19 of the 20, with 100% of the lines (705) and 99.3% of the branches (300
-of 302), from ``signoff run signoff/srp256.toml --only
-design,bench,coverage,mutants``.
+At ``srp256`` the sign-off of run 33 (RTL of 7ebdbe2, bench of 0fe75b3)
+caught 26 of the 30 mutants and 19 of the 20, with 100% of the lines and
+99.34% of the branches.
 
 The jump run catches two mutants of the cluster queue at the base, numbers 15
 and 28 of the draw: one in the update of a queue entry's expired bit
@@ -634,8 +631,8 @@ that model.
    ``ring_max_age``, ``bad_case``             ``formal_max_age_unlimited.ys``: limit compare held false                fails, ``max_age`` 127
    ========================================== ======================================================================== ======================
 
-At ``srp256``, on the RTL before the break rule, the same four survived, and a
-fifth: the write clock of bank 7's
+At ``srp256`` (run 33) the same four survived, and a fifth: the write clock
+of bank 7's
 macro inverted (``srp_sram_2p1024x32.sv`` line 17). The macro then writes half
 a cycle early, with the address and data that their registers have held since
 the edge before, so it stores the same word, only sooner. A read of that word
