@@ -43,7 +43,8 @@ the capture (doc/release-1.3.1.rst). Both levels were laid out again.
   srp256: its insertion delay is 2.945 ns, but the register mean moved
   0.17 ns earlier while the SRAM lines did not, and the `sram_early` mean is
   now 0.153 ns from its plan against the schedule's 0.15 ns (the own clock
-  report on sign-off's extraction of run 36). The base is therefore not
+  report on sign-off's extraction of run 36, whose sign-off and other
+  project checks pass). The base is therefore not
   signed off in this release. Its hand-off documents and views in doc/ are
   still release 1.2's (run 21) and describe the RTL before this release.
 
