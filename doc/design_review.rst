@@ -40,8 +40,8 @@ to 26 and D1 to D4 are named here as the ones that must show each row closed.
         a mix of bits
    9    With 7-bit times a cluster for a period not yet written was    medium   Ages above ``max_age`` (120 by default) are flagged                          bench case of a cluster two periods ahead
         sent as good data from 126 periods before
-   10   Macro input hold of up to 1.0 ns at the slow corner gave       medium   ``sram_early`` offset of 1.3 ns; registers that drive macro                  sign-off hold at both corners; skew schedule script;
-        -0.26 ns with a 1.0 ns offset                                           pins within 0.1 ns of the mean                                               hold-buffer report
+   10   Macro input hold of up to 1.0 ns at the slow corner gave       medium   ``sram_early`` offset of 1.25 ns (1.15 ns in ``srp256``); hold repair to     sign-off hold at both corners; skew schedule script;
+        -0.26 ns with a 1.0 ns offset                                           0.15 ns on every path                                                        hold-buffer report; macro-hold check
    11   In shift mode the ring tree was 1 ns faster than the core      medium   ``clk_ring`` tree built to the ``clk_core`` register mean                    skew script in shift mode; sign-off hold in ``shift``
         tree, breaking skew and hold on every crossing bit
    12   Every IHP flop has a reset pin, so ties are 4,500 to 5,000;    medium   Placed instances counted without tie, fill and decap cells                   instance count at the first placement (run record)

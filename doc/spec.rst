@@ -521,12 +521,21 @@ Clock tree and skew schedule
 The ``clk_core`` tree is rooted at the spine centre and fed from the south pin.
 Register insertion delay is at most 3.0 ns at the slow corner, and skew within
 a domain at most 0.6 ns. The twenty clock pins of the ten macros form the
-group ``sram_early``, planned 1.3 ns before the mean register arrival. The
+group ``sram_early``, planned 1.25 ns before the mean register arrival. The
 SRAM's clock-to-output is 6.6 ns at the slow corner, so the read path gains
-1.3 ns. The same offset pays for the macros' input hold of up to 1.0 ns
-(``A_DIN``, ``B_ADDR``): with the group's 0.15 ns tolerance and 0.3 ns of
-register skew, 1.0 ns would leave -0.26 ns, and 1.3 ns leaves +0.04 ns. The
-write and address paths into the macros give up the same 1.3 ns.
+1.25 ns. The same offset pays for most of the macros' input hold of up to
+1.0 ns (``A_DIN``, ``B_ADDR``): with the group's 0.15 ns tolerance and 0.3 ns
+of register skew, 1.0 ns would leave -0.26 ns, 1.3 ns +0.04 ns and 1.25 ns
+-0.01 ns, which hold repair makes up. The write and address paths into the
+macros give up the same 1.25 ns.
+
+The offset cannot be larger. The lines are as fast as buffers every 450 um
+make them, and the FIFO pair's line, the longest at about 1.4 mm, arrives
+about 0.3 ns after the bank lines. Once the delay buffers ahead of late clock-gate branches came
+out, the register mean came 0.17 ns earlier, and a register root delay that
+would take the group's mean to a 1.3 ns plan puts the latest register past
+3.0 ns (3.012 ns, late, on run 36's placed tree). At sign-off run 36's
+group read 1.147 ns early, 0.153 ns from a 1.3 ns plan.
 
 That budget was worked at the slow corner. The first plan also kept the
 registers that drive macro pins within 0.1 ns of the mean, but the tree
@@ -617,8 +626,8 @@ lines with trims aim up to 0.1 ns early for a late line without any.
    ============================================ ============================================ ===========================
    Path                                         Budget                                       Plan
    ============================================ ============================================ ===========================
-   SRAM read to capture register                8.51 + 1.3 - 0.26 - 6.63 x 1.05 - setup      about 2.3 ns of wire
-   Register to macro input, hold                1.3 - 0.15 - 0.1 + 0.33 - 1.0 - 0.05         +0.3 ns, +0.04 worst skew
+   SRAM read to capture register                8.51 + 1.25 - 0.26 - 6.63 x 1.05 - setup     about 2.25 ns of wire
+   Register to macro input, hold                1.25 - 0.15 - 0.1 + 0.33 - 1.0 - 0.05        +0.28 ns, -0.01 worst skew
    Cluster port to register, register to ready  8.51 - 5.5 - 0.26 = 2.75 ns                  register at the pin
    Coverage loop                                one cycle                                    lookup, select, write back
    Crossbar, capture to lane register           one cycle                                    700 um of wire, 8:1 select
@@ -943,11 +952,11 @@ register tree is trimmed to arrive the offset after them, so every extra
 picosecond of offset is a picosecond of insertion delay. The die is 0.46 mm
 taller, the longest lines are 1,585 um (1,369 um in the base) and the
 register tree spreads over the larger core, so ``sram_early`` is planned 1.15 ns before the
-register mean, not 1.3 ns. The read path then keeps
+register mean, not the base's 1.25 ns. The read path then keeps
 8.51 + 1.15 - 0.26 - 7.5 x 1.05 - setup, about 1.4 ns at the group's mean,
 so the bank read-capture registers stay in the channels under the macro
-pins. The macros' input hold, which the base's 1.3 ns paid for, is held by
-hold repair to the schedule's 0.15 ns tolerance and by the macro-hold check.
+pins. The macros' input hold, most of which the base's 1.25 ns pays for, is held
+by hold repair to the schedule's 0.15 ns tolerance and by the macro-hold check.
 The offset limit of 1.5 ns holds for every macro clock pin, and the skew
 schedule lists each pin's offset.
 

@@ -29,9 +29,9 @@ proc srp_clock::arrival {pin clock {side max}} {
 
 # Midway between early and late, as the project's clock report judges the
 # skew schedule. Late arrivals alone count the SDC's 5% derate on the whole
-# path, about 0.06 ns more on the register tree than on the 1.3 ns shorter
-# SRAM lines, so lines trimmed on late arrivals came out that much late
-# (runs 13 and 15).
+# path, about 0.06 ns more on the register tree than on the 1.15 to 1.25 ns
+# shorter SRAM lines, so lines trimmed on late arrivals came out that much
+# late (runs 13 and 15).
 proc srp_clock::midway {pin clock} {
   set late [arrival $pin $clock max]
   set early [arrival $pin $clock min]

@@ -36,8 +36,8 @@ proc srp_eco_clock::arrival {pin clock {side max}} {
 
 # Midway between early and late, as the skew schedule is judged (the
 # project's clock report). The late arrival alone counts the SDC's 5% derate
-# on the whole path, 0.06 ns more on the register tree than on the 1.3 ns
-# shorter SRAM lines, so lines trimmed on late arrivals came out about that
+# on the whole path, 0.06 ns more on the register tree than on the 1.15 to
+# 1.25 ns shorter SRAM lines, so lines trimmed on late arrivals came out about that
 # much late in the schedule (runs 13 and 15).
 proc srp_eco_clock::midway {pin clock} {
   set late [arrival $pin $clock max]

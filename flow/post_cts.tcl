@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set tolerance 0.05
 
 # Offsets of the skew schedule at the slow corner, in ns from the clk_core register mean
-# (the SRAM group's is the level's: -1.3 for srp, -1.15 for srp256)
+# (the SRAM group's is the level's: -1.25 for srp, -1.15 for srp256)
 set sram_offset $::env(SRP_SRAM_OFFSET)
 set ring_offset 0.0
 

@@ -174,7 +174,7 @@ own-checks-cases:
 	    --build $(CASE_BUILD)/$$name --report $(CASE_BUILD)/$$name.rpt; \
 	  test $$? -eq 1 && grep -q "scan-flush: FAIL" $(CASE_BUILD)/$$name.rpt || exit 1; \
 	done
-	$(CHECK_PYTHON) scripts/clock_report.py --table tests/cases/clock_table_sram_late.txt \
+	SRP_SRAM_OFFSET=-1.3 $(CHECK_PYTHON) scripts/clock_report.py --table tests/cases/clock_table_sram_late.txt \
 	  --report $(CASE_BUILD)/clock_report.rpt --schedule $(CASE_BUILD)/skew_schedule.rst; \
 	  test $$? -eq 1 && grep -q "clock-report: FAIL" $(CASE_BUILD)/clock_report.rpt
 	grep -q "MISS sram_early mean is +0.290 ns" $(CASE_BUILD)/clock_report.rpt

@@ -14,7 +14,7 @@ INSERTION_LIMIT = 3.0
 SKEW_LIMIT = 0.6
 OFFSET_LIMIT = 1.5
 
-# The SRAM group's offset is the level's (SRP_SRAM_OFFSET): -1.3 ns for srp, -1.15 ns for srp256
+# The SRAM group's offset is the level's (SRP_SRAM_OFFSET): -1.25 ns for srp, -1.15 ns for srp256
 if "SRP_SRAM_OFFSET" not in os.environ:
     sys.exit("clock_report: SRP_SRAM_OFFSET is not set")
 SRAM_OFFSET = float(os.environ["SRP_SRAM_OFFSET"])
