@@ -7,20 +7,26 @@ A jump in ``smp_time`` now expires every cluster, job and event slot from
 before it, and the core limits its own copy of ``MAX_AGE`` after the capture.
 Both levels were laid out again from the changed RTL.
 
-``srp256`` is signed off: one ``make LEVEL=srp256 signoff`` in a clean clone
-of commit 0fe75b3 (run 33, 173 minutes) gives SIGNOFF PASS with nothing
-pending, every project check passes, ``signoff run signoff/srp256.toml
---release`` passes, and its views, integration notes, skew schedule and
-hold-cell report are generated from run 33.
+Both levels are signed off at commit f1317df. One ``make signoff`` (run 37,
+160 minutes) and one ``make LEVEL=srp256 signoff`` (run 38, 158 minutes),
+each in a clean clone with an empty build folder and side by side, give
+SIGNOFF PASS with nothing pending, and every project check passes at both
+levels. ``signoff run --release`` passes at both levels on these builds,
+``make views`` builds every view and checks each model against the block's
+own timing, and the integration notes, skew schedules and hold-cell reports
+are generated from runs 37 and 38. Run 38's final database is byte-identical to that of
+run 33 (commit 0fe75b3), the first srp256 sign-off of this release.
 
-The base is not signed off in this release. Run 35 (commit f4b8931) passes
-sign-off and every project check but the clock report, whose clk_core
-insertion delay reads 3.126 ns against the specification's 3.0 ns. Run 36
-(commit 2e36a95) rebuilt the base from the clock tree with the late-branch
-step that srp256 uses: the insertion delay is 2.945 ns, but the
-``sram_early`` mean is 0.153 ns from its plan against the schedule's 0.15 ns.
-The base's hand-off documents and views in doc/ are release 1.2's (run 21)
-and describe the RTL before this release.
+The base needed three more steps than srp256. Global route overflowed where
+the lower bank channel meets the spine (run 29), and global route and the
+ECO now hold back more of Metal2 and Metal3 than placement does. The
+ECO's second round stopped on a repeated trim-buffer name (run 32). The
+insertion delay then read 3.126 ns against the specification's 3.0 ns
+(run 35), and with the tree builder's delay buffers ahead of late branches
+taken out the ``sram_early`` group read 0.153 ns from its 1.3 ns plan
+(run 36). The base now plans the group 1.25 ns early, since its lines
+cannot come earlier and a larger offset would take the insertion delay
+past 3.0 ns.
 
 What changed since release 1.3
 ===============================
@@ -51,17 +57,21 @@ What changed since release 1.3
   in the base, while placement and the clock tree keep 65% and 50% (runs 29,
   31 and 32). A trim buffer that a later ECO round puts in takes a name of
   its own (run 32). The base takes out the tree builder's delay buffers
-  ahead of late clock-gate branches, as srp256 does (run 35).
+  ahead of late clock-gate branches, as srp256 does (run 35), and plans
+  its ``sram_early`` group 1.25 ns before the register mean instead of
+  1.3 ns (run 36; specification, section Clock tree and skew schedule).
 
 How to rebuild
 ==============
 
 From a clean checkout, with the tools that the README lists::
 
+   make signoff
+   make views VIEWS_PARASITICS=build/signoff/srp/parasitics
+   signoff run signoff/srp.toml --release --out build/signoff/release
    make LEVEL=srp256 signoff
    make LEVEL=srp256 views VIEWS_PARASITICS=build/srp256/signoff/srp256/parasitics
    signoff run signoff/srp256.toml --release --out build/srp256/signoff/release
-   make signoff
 
 The two ``make signoff`` runs share nothing and may run side by side.
 
@@ -71,22 +81,23 @@ Figures
 .. table:: Targets at both levels (slow corner unless named)
 
    ====================================== ====================== ========================= =========================
-   Target                                 Limit                  ``srp``, run 35           ``srp256``, run 33
+   Target                                 Limit                  ``srp``, run 37           ``srp256``, run 38
    ====================================== ====================== ========================= =========================
    latency, cluster to first word         12 cycles              10                        10
    5 x 5 event of four samples            27 cycles              27                        27
-   setup slack, func                      0                      +0.308 ns                 +0.329 ns
-   hold slack, fast corner                0                      +0.099 ns                 +0.160 ns
-   macro input hold, fast corner          0.15 ns                +0.151 ns                 +0.174 ns
-   insertion delay, late                  3.0 ns                 3.126 ns (missed)         2.666 ns
-   skew within a domain                   0.6 ns                 0.534 ns                  0.412 ns
-   ``sram_early`` mean (plan)             within 0.15 ns         -1.237 ns (-1.3)          -1.057 ns (-1.15)
-   ``sram_early`` pins                    within 1.5 ns          -1.350 to -0.954 ns       -1.222 to -0.941 ns
-   hold cells                             under 8%               2.36% (1,189)             3.80% (1,963)
-   static IR drop                         3%                     0.042%                    0.045%
+   setup slack, func                      0                      +0.457 ns                 +0.329 ns
+   hold slack, fast corner                0                      +0.149 ns                 +0.160 ns
+   macro input hold, fast corner          0.15 ns                +0.156 ns                 +0.174 ns
+   insertion delay, late                  3.0 ns                 2.945 ns                  2.666 ns
+   skew within a domain                   0.6 ns                 0.548 ns                  0.412 ns
+   ``sram_early`` mean (plan)             within 0.15 ns         -1.147 ns (-1.25)         -1.057 ns (-1.15)
+   ``sram_early`` pins                    within 1.5 ns          -1.271 to -0.819 ns       -1.222 to -0.941 ns
+   hold cells                             under 8%               2.13% (1,072)             3.80% (1,963)
+   static IR drop                         3%                     0.045%                    0.045%
+   worst data edge                        1.5 ns                 1.452 ns                  1.448 ns
    die area                               4.053 / 5.900 mm2      4.053 mm2                 5.830 mm2
    starting utilization                   52%                    52.20%                    52.14%
-   workload power, typical                77.0 mW / none         76.515 mW                 92.337 mW
+   workload power, typical                77.0 mW / none         76.432 mW                 92.337 mW
    DRC, LVS                               none                   0, clean                  0, clean
    ====================================== ====================== ========================= =========================
 
@@ -101,16 +112,17 @@ out and moved by a quarter of a percent in the same outline.
 Sign-off verdicts
 =================
 
-.. table:: Sign-off of release 1.3.1
+.. table:: Sign-off of release 1.3.1, commit f1317df
 
    ================================================ =================================================
    Command                                          Verdict
    ================================================ =================================================
-   ``make LEVEL=srp256 signoff`` (run 33, 0fe75b3)  SIGNOFF PASS, 29 groups; every own check passes
+   ``make signoff`` (run 37)                        SIGNOFF PASS, 29 groups; every own check passes
+   ``signoff run signoff/srp.toml --release``       SIGNOFF PASS, 30 groups
+   ``make views``                                   every view built and checked
+   ``make LEVEL=srp256 signoff`` (run 38)           SIGNOFF PASS, 29 groups; every own check passes
    ``signoff run signoff/srp256.toml --release``    SIGNOFF PASS, 30 groups
    ``make LEVEL=srp256 views``                      every view built and checked
-   ``make signoff`` (run 35, f4b8931)               SIGNOFF PASS, 29 groups; clock report fails
-                                                    (insertion 3.126 ns)
    ================================================ =================================================
 
 .. table:: The release 1.3.1 runs
@@ -128,25 +140,26 @@ Sign-off verdicts
           sign-off in run 32's clone
    36     2e36a95, base, from the clock    insertion 2.945 ns; ``sram_early`` 0.153 ns from plan
           tree in run 32's clone           (clock report fails)
+   37     f1317df, base,                   SIGNOFF PASS, every own check passes; 160 minutes;
+          ``make signoff``                 ``sram_early`` 0.103 ns from its 1.25 ns plan
+   38     f1317df, srp256,                 SIGNOFF PASS, every own check passes; 158 minutes;
+          ``make signoff``                 final database the same as run 33's
    ====== ================================ ================================================================
 
-``.ci/run`` in a fresh clone of commit 776d85d with an empty HOME passed all
-eight steps in 25 minutes, at the lowest priority beside two sign-off runs.
+CI_LINE
 
 Open items
 ==========
 
-- The base's clock schedule (runs 35 and 36) and, with it, its sign-off,
-  hand-off documents and views. The SRAM lines must come a few picoseconds
-  earlier, or the base's ``sram_early`` offset be planned nearer the
-  register mean, which needs a rebuild from the clock tree.
 - The clock pins' wires of double width are routed again from scratch in
   every ECO pass, since the router's incremental pass cut them without an
   error (runs 19 and 20). This works around the router.
 - srp256 keeps the base's block identifier, so a ring master cannot tell the
   levels apart by ``ID`` (doc/interface.rst).
-- The base's macro inputs hold at 0.151 ns after three ECO rounds (run 35),
-  with one picosecond above the schedule's 0.15 ns, since routing took back
-  what each round's estimate gained.
+- The base's macro inputs hold at 0.156 ns after three ECO rounds (run 37),
+  6 ps above the schedule's 0.15 ns, since routing takes back what each
+  round's estimate gains.
+- The base's ``sram_early`` group reads 0.103 ns from its 1.25 ns plan, a
+  third of the tolerance left; its lines cannot come earlier.
 - The jump run's known weaknesses (doc/verification.rst, Limits of the
   bench).

@@ -533,15 +533,15 @@ more in control logic. At the base the bench catches 27 of the 30 (26 are
 needed, and one more is proved equivalent) and 19 of the 20, and covers 100% of
 the lines (715 of 715) and 99.34% of the branches (303 of 305). These figures
 come from ``signoff run signoff/srp.toml --only coverage,mutants`` on the
-current RTL. The two branches missed are the test-mode bypass of the
+current RTL, and run 37's sign-off at commit f1317df gives the same. The two branches missed are the test-mode bypass of the
 reset synchronizer (``srp_reset_sync.sv`` line 24), which only scan uses, and
 the limit on the core's ``MAX_AGE`` copy (``srp_ring_node.sv`` line 170). RTL
 simulation cannot reach that limit, because the ring-side register never holds
 a value above it, and only a capture that meets a ring reset in silicon can
 mix one. The proof ``ring_max_age`` covers it (see MAX_AGE copy in the core).
 
-At ``srp256`` the sign-off of run 33 (RTL of 7ebdbe2, bench of 0fe75b3)
-caught 26 of the 30 mutants and 19 of the 20, with 100% of the lines and
+At ``srp256`` the sign-offs of run 33 (RTL of 7ebdbe2, bench of 0fe75b3)
+and run 38 (commit f1317df) each caught 26 of the 30 mutants and 19 of the 20, with 100% of the lines and
 99.34% of the branches.
 
 The jump run catches two mutants of the cluster queue at the base, numbers 15
@@ -631,7 +631,7 @@ that model.
    ``ring_max_age``, ``bad_case``             ``formal_max_age_unlimited.ys``: limit compare held false                fails, ``max_age`` 127
    ========================================== ======================================================================== ======================
 
-At ``srp256`` (run 33) the same four survived, and a fifth: the write clock
+At ``srp256`` (runs 33 and 38) the same four survived, and a fifth: the write clock
 of bank 7's
 macro inverted (``srp_sram_2p1024x32.sv`` line 17). The macro then writes half
 a cycle early, with the address and data that their registers have held since

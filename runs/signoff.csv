@@ -1,19 +1,19 @@
 name,figure,value
 srp,bench_latency_cycles,10
 srp,bench_window_cycles,27
-srp,cell_area_um2,822633
+srp,cell_area_um2,820571
 srp,core_area_um2,3.96707e+06
 srp,die_area_um2,4.05293e+06
-srp,excepted_endpoints,170
+srp,excepted_endpoints,168
 srp,exceptions,15
-srp,hold_slack_ns,0.099482
+srp,hold_slack_ns,0.148605
 srp,max_delays_ns,8.51
 srp,period_ns,8.51
-srp,power_mw,76.5153
-srp,setup_slack_ns,0.308307
+srp,power_mw,76.4316
+srp,setup_slack_ns,0.457253
 srp,synth_cells,38091
-srp,timed_endpoints,36945
-srp,wire_length_um,3.02855e+06
+srp,timed_endpoints,36944
+srp,wire_length_um,3.02745e+06
 srp256,bench_latency_cycles,10
 srp256,bench_window_cycles,27
 srp256,cell_area_um2,845463

@@ -46,4 +46,6 @@ Run  Record                       Stage reached       WNS (ns)  TNS (ns)  Hold  
 33   33_srp256_release.rst        ECO, sign-off PASS  +0.329    0.00      +0.160  0         0    845,463
 35   35_base_insertion.rst        ECO, checks FAIL    +0.308    0.00      +0.099  0         0    822,633
 36   36_base_late_branches.rst    ECO, checks FAIL    +0.437    0.00      +0.150  0         0    \-
+37   37_base_release.rst          ECO, sign-off PASS  +0.457    0.00      +0.149  0         0    820,571
+38   38_srp256_repeat.rst         ECO, sign-off PASS  +0.329    0.00      +0.160  0         0    845,463
 ===  ===========================  ==================  ========  ========  ======  ========  ===  ==========

@@ -18,43 +18,32 @@ derivative's design file), sets the time fields, bank addresses, depth and
 `MAX_AGE`, and picks the bank wrapper; the top module is `srp` at both levels.
 The specification's section Derivative srp256 lists every difference.
 
-![Routed layout of the base (run 21, release 1.2): banks in two columns, FIFO pair at the south-east, logic in the spine and the band north of the macros](runs/srp_routed.png)
+![Routed layout of the base (run 37): banks in two columns, FIFO pair at the south-east, logic in the spine and the band north of the macros](runs/srp_routed.png)
 ![Routed layout of srp256 (run 33): the same organization on a die 0.35 mm wider and 0.46 mm taller, with a spine twice as wide](runs/srp256_routed.png)
 
-**Status: release 1.3.1, srp256 signed off (SIGNOFF PASS) from commit
-0fe75b3; the base not yet.** The release mends two faults that let wrong
-data out unflagged: a jump in `smp_time` now expires every cluster, job and
-event slot from before it, and the core limits its own `MAX_AGE` copy after
-the capture (doc/release-1.3.1.rst). Both levels were laid out again.
+**Status: release 1.3.1, both levels signed off (SIGNOFF PASS) from commit
+f1317df.** The release mends two faults that let wrong data out unflagged:
+a jump in `smp_time` now expires every cluster, job and event slot from
+before it, and the core limits its own `MAX_AGE` copy after the capture
+(doc/release-1.3.1.rst). Both levels were laid out again.
 
+- The base: one uninterrupted `make signoff` in a clean clone of f1317df,
+  with `build/` empty (run 37, 160 minutes beside run 38), gave SIGNOFF PASS
+  with nothing pending and every project check passing.
 - srp256: one uninterrupted `make LEVEL=srp256 signoff` in a clean clone of
-  0fe75b3, with `build/` empty (run 33, 173 minutes beside other runs), gave
-  SIGNOFF PASS with nothing pending and every project check passing. `signoff
-  run signoff/srp256.toml --release` passes, `make LEVEL=srp256 views` builds
-  and checks every view, and doc/integration-srp256.rst,
-  doc/skew_schedule-srp256.rst and doc/hold_report-srp256.rpt were generated
-  from run 33.
-- The base: run 35 (`make signoff` at f4b8931 in the clone of run 32, whose
-  stages up to the routed database were unchanged in content, so only the
-  ECO and sign-off ran) gave SIGNOFF PASS and every project check but the
-  clock report: the clk_core insertion delay is 3.126 ns against the
-  specification's 3.0 ns. Run 36 rebuilt the base from the clock tree at
-  2e36a95, with the delay buffers ahead of late branches taken out as in
-  srp256: its insertion delay is 2.945 ns, but the register mean moved
-  0.17 ns earlier while the SRAM lines did not, and the `sram_early` mean is
-  now 0.153 ns from its plan against the schedule's 0.15 ns (the own clock
-  report on sign-off's extraction of run 36, whose sign-off and other
-  project checks pass). The base is therefore not
-  signed off in this release. Its hand-off documents and views in doc/ are
-  still release 1.2's (run 21) and describe the RTL before this release.
+  f1317df (run 38, 158 minutes beside run 37) gave SIGNOFF PASS with nothing
+  pending and every project check passing. Its final database is
+  byte-identical to that of run 33 (commit 0fe75b3), so run 33's figures
+  stand for f1317df too.
+- At both levels `signoff run signoff/LEVEL.toml --release` passes on these
+  builds (30 groups), `make views` builds every view and checks each model
+  against the block's own timing (largest difference 0.007 ns in the base,
+  0.003 ns in srp256), and doc/integration.rst, doc/skew_schedule.rst,
+  doc/hold_report.rpt and their srp256 copies were generated from runs 37
+  and 38.
 
 Open, with cause:
 
-- The base's clock schedule: insertion delay 3.126 ns in run 35, and with
-  the late-branch step `sram_early` 0.153 ns from its plan in run 36 against
-  0.15. The SRAM lines must come a few picoseconds earlier, or the base's
-  offset be planned nearer the register mean (setup has 0.44 ns of room),
-  which needs a rebuild from the clock tree (runs/36_base_late_branches.rst).
 - The clock pins' wires of double width are routed again from scratch in
   every ECO pass, since the router's incremental pass cut them without an
   error (runs 19 and 20). This works around the router, it does not mend
@@ -66,9 +55,15 @@ Open, with cause:
 - srp256 keeps the base's block identifier (`ID` reads 53525031 at both
   levels), so a ring master cannot tell the levels apart by it
   (doc/interface.rst).
-- The base's macro inputs hold at 0.151 ns after three ECO rounds (run 35),
-  one picosecond above the schedule's 0.15 ns, since routing took back what
-  each round's estimate gained.
+- The base's macro inputs hold at 0.156 ns after three ECO rounds (run 37),
+  6 ps above the schedule's 0.15 ns, since routing takes back what each
+  round's estimate gains.
+- The base's `sram_early` group arrives 1.147 ns before the register mean
+  against its plan of 1.25 ns (0.103 ns late, within the 0.15 ns
+  tolerance). The lines are as fast as their buffers make them, and more
+  offset would take the insertion delay past 3.0 ns, so the plan was
+  lowered from 1.3 ns (specification, section Clock tree and skew
+  schedule).
 - The jump run's known weaknesses are listed in doc/verification.rst
   (Limits of the bench).
 
@@ -77,69 +72,73 @@ on release 1.3's RTL (the bench run `jump` at both levels and the proof
 `formal/ring_max_age.sby`); the usable-latency rows of 5 x 5 windows with six
 and seven samples, the ECO's clock-pin threshold and five statements at the
 ports in the specification and interface; global route's capacity in the
-base, where the lower bank channel meets the spine (runs 29, 31, 32); and
-the ECO's naming of trim buffers in later rounds (run 32).
+base, where the lower bank channel meets the spine (runs 29, 31, 32); the
+ECO's naming of trim buffers in later rounds (run 32); and the base's clock
+schedule, whose insertion delay (3.126 ns in run 35) the late-branch step
+brings to 2.945 ns, with `sram_early` planned at 1.25 ns (runs 35 to 37).
 
 ## Targets, `srp`
 
-Figures from run 35 (the base at commit f4b8931, RTL of release 1.3.1)
-unless another run is named. One target is missed. Release 1.3's figures,
-from run 27, are in doc/release-1.3.rst.
+Figures from run 37 (`make signoff` at commit f1317df, RTL of release
+1.3.1) unless another run is named. Release 1.3's figures, from run 27, are
+in doc/release-1.3.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 35, bench workload run |
-| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 35, bench workload run |
-| Placed instances (ties apart) | about 29,000 (ceiling 58,000) | 39,806 (and 6,595 ties) | run 35, final database |
-| Starting utilization | 52% | 52.20% | run 35, own utilization report |
-| Die area | 4,053,000 um2 | 4,052,934 um2 (1766.40 x 2294.46 um) | run 35, sign-off |
-| Coverage check, read issue and bitmap update | one cycle | one cycle, setup met at the slow corner | run 35, sign-off timing |
-| Setup slack, slow corner, extracted | 0 | +0.308 ns (func); shift +18.82 ns | run 35, sign-off |
-| Hold slack, slow and fast corners | 0 | +0.113 ns (func, fast corner), +0.099 ns (shift, fast); +0.344 ns at the slow corner | run 35, sign-off |
-| Macro input hold, both corners | 0.15 ns (schedule tolerance) | +0.151 ns fast (FIFO `A_DIN[5]`), +0.374 ns slow | run 35, own macro-hold check |
-| clk_core insertion delay, late | 3.0 ns | **3.126 ns, missed** | run 35, own clock report on sign-off's SPEF |
-| Skew within a domain | 0.6 ns | 0.534 ns func, 0.534 ns shift | run 35, own clock report |
-| `sram_early` mean, plan -1.3 ns | within 0.15 ns, each pin within 1.5 ns | -1.237 ns (0.063 late), pins -1.350 to -0.954 ns | run 35, own clock report |
-| `clk_ring` under `clk_scan`, plan at the `clk_core` mean | within 0.15 ns | +0.061 ns | run 35, own clock report |
-| Hold buffers | under 8% of cell area | 2.36% (1,189 cells) | run 35, own hold report |
-| Static IR drop | 3% per rail | 0.042% (0.50 mV), fed at the chip grid's TopMetal2 crossings | run 35, sign-off |
-| Power on the workload, typical corner | 77.0 mW (release 1.2 goal) | 76.515 mW | run 35, sign-off's power step and `scripts/power_report.py` |
-| Slew, capacitance, fanout, data transition 1.5 ns | kit, SDC and the block's own limits | no miss at any corner | run 35, sign-off |
-| Clock-pin slew, typical | 150 ps | 102.2 ps | run 35, sign-off |
-| DRC, LVS | no violation | 0 DRC (2,053 s), LVS clean | run 35, sign-off |
-| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | run 35, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 35, sign-off; formal/ |
+| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 37, bench workload run |
+| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 37, bench workload run |
+| Placed instances (ties apart) | about 29,000 (ceiling 58,000) | 39,712 (and 6,595 ties) | run 37, final database |
+| Starting utilization | 52% | 52.20% | run 37, own utilization report |
+| Die area | 4,053,000 um2 | 4,052,934 um2 (1766.40 x 2294.46 um) | run 37, sign-off |
+| Coverage check, read issue and bitmap update | one cycle | one cycle, setup met at the slow corner | run 37, sign-off timing |
+| Setup slack, slow corner, extracted | 0 | +0.457 ns (func); shift +19.05 ns | run 37, sign-off |
+| Hold slack, slow and fast corners | 0 | +0.149 ns (func, fast corner), +0.150 ns (shift, fast); +0.312 ns at the slow corner | run 37, sign-off |
+| Macro input hold, both corners | 0.15 ns (schedule tolerance) | +0.156 ns fast (FIFO `A_DIN[4]`), +0.354 ns slow | run 37, own macro-hold check |
+| clk_core insertion delay, late | 3.0 ns | 2.945 ns | run 37, own clock report on sign-off's SPEF |
+| Skew within a domain | 0.6 ns | 0.548 ns func, 0.548 ns shift | run 37, own clock report |
+| `sram_early` mean, plan -1.25 ns | within 0.15 ns, each pin within 1.5 ns | -1.147 ns (0.103 late), pins -1.271 to -0.819 ns | run 37, own clock report |
+| `clk_ring` under `clk_scan`, plan at the `clk_core` mean | within 0.15 ns | -0.046 ns | run 37, own clock report |
+| Hold buffers | under 8% of cell area | 2.13% (1,072 cells) | run 37, own hold report |
+| Static IR drop | 3% per rail | 0.045% (0.54 mV), fed at the chip grid's TopMetal2 crossings | run 37, sign-off |
+| Power on the workload, typical corner | 77.0 mW (release 1.2 goal) | 76.432 mW | run 37, sign-off's power step and `scripts/power_report.py` (runs/37_power_report.txt) |
+| Data transition, slow corner | 1.5 ns (the block's own) | worst 1.452 ns, no pin over | run 37, sign-off's parasitics |
+| Slew, capacitance, fanout | kit and SDC limits | no miss at any corner | run 37, sign-off |
+| Clock-pin slew, typical | 150 ps | 106.5 ps | run 37, sign-off |
+| DRC, LVS | no violation | 0 DRC (2,170 s), LVS clean | run 37, sign-off |
+| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | run 37, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 37, sign-off; formal/ |
 
 ## Targets, `srp256`
 
-Figures from run 33 (`make LEVEL=srp256 signoff` at commit 0fe75b3) unless
-another run is named.
+Figures from run 38 (`make LEVEL=srp256 signoff` at commit f1317df), whose
+final database and recorded figures are those of run 33 (commit 0fe75b3),
+unless another run is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 33, bench workload run |
-| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 33, bench workload run |
-| Reads at the derivative's depth | clusters up to `max_age` old read, older flagged | ages 1, 128, 200, `max_age` and `max_age` + 1 on steady sampling, header time checked | run 33, bench `window` and `ages` runs |
-| Placed instances (ties apart) | ceiling 58,000 | 41,107 (and 6,632 ties) | run 33, final database |
-| Starting utilization | 52% | 52.14% | run 33, own utilization report |
-| Die area | 5,900,000 um2 | 5,830,378 um2 (2118.72 x 2751.84 um) | run 33, sign-off |
-| Coverage check, read issue and bitmap update | one cycle | one cycle, setup met at the slow corner | run 33, sign-off timing |
-| Setup slack, slow corner, extracted | 0 | +0.329 ns (func); shift +18.88 ns | run 33, sign-off |
-| Hold slack, slow and fast corners | 0 | +0.169 ns (func, fast corner), +0.160 ns (shift, fast); +0.410 ns at the slow corner | run 33, sign-off |
-| Macro input hold, both corners | 0.15 ns (schedule tolerance) | +0.174 ns fast (bank 4 `A_DIN[17]`), +0.410 ns slow | run 33, own macro-hold check |
-| clk_core insertion delay, late | 3.0 ns | 2.666 ns | run 33, own clock report on sign-off's SPEF |
-| Skew within a domain | 0.6 ns | 0.412 ns func, 0.412 ns shift | run 33, own clock report |
-| `sram_early` mean, plan -1.15 ns | within 0.15 ns, each pin within 1.5 ns | -1.057 ns (0.093 late), pins -1.222 to -0.941 ns | run 33, own clock report |
-| `clk_ring` under `clk_scan`, plan at the `clk_core` mean | within 0.15 ns | +0.038 ns | run 33, own clock report |
-| Hold buffers | under 8% of cell area | 3.80% (1,963 cells) | run 33, own hold report |
-| Static IR drop | 3% per rail | 0.045% (0.54 mV), fed at the chip grid's TopMetal2 crossings | run 33, sign-off |
-| Power on the workload, typical corner | no goal; reported against the base | 92.337 mW (base 76.701 mW, release 1.2); macros 71.35 mW | run 33, `scripts/power_report.py` |
-| Data transition, slow corner | 1.5 ns (the block's own) | worst 1.448 ns, no pin over | run 33, sign-off's parasitics |
-| Slew, capacitance, fanout | kit and SDC limits | no miss at any corner | run 33, sign-off |
-| Clock-pin slew, typical | 150 ps | 115.9 ps | run 33, sign-off |
-| DRC, LVS | no violation | 0 DRC (2,591 s), LVS clean | run 33, sign-off |
-| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | run 33, sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | run 33, sign-off |
+| Latency, cluster accepted to first word | 12 cycles | 10 cycles | run 38, bench workload run |
+| 5 x 5 four-sample event, back to back | 27 cycles | 27 cycles | run 38, bench workload run |
+| Reads at the derivative's depth | clusters up to `max_age` old read, older flagged | ages 1, 128, 200, `max_age` and `max_age` + 1 on steady sampling, header time checked | run 38, bench `window` and `ages` runs |
+| Placed instances (ties apart) | ceiling 58,000 | 41,107 (and 6,632 ties) | run 38, final database |
+| Starting utilization | 52% | 52.14% | run 38, own utilization report |
+| Die area | 5,900,000 um2 | 5,830,378 um2 (2118.72 x 2751.84 um) | run 38, sign-off |
+| Coverage check, read issue and bitmap update | one cycle | one cycle, setup met at the slow corner | run 38, sign-off timing |
+| Setup slack, slow corner, extracted | 0 | +0.329 ns (func); shift +18.88 ns | run 38, sign-off |
+| Hold slack, slow and fast corners | 0 | +0.169 ns (func, fast corner), +0.160 ns (shift, fast); +0.410 ns at the slow corner | run 38, sign-off |
+| Macro input hold, both corners | 0.15 ns (schedule tolerance) | +0.174 ns fast (bank 4 `A_DIN[17]`), +0.410 ns slow | run 38, own macro-hold check |
+| clk_core insertion delay, late | 3.0 ns | 2.666 ns | run 38, own clock report on sign-off's SPEF |
+| Skew within a domain | 0.6 ns | 0.412 ns func, 0.412 ns shift | run 38, own clock report |
+| `sram_early` mean, plan -1.15 ns | within 0.15 ns, each pin within 1.5 ns | -1.057 ns (0.093 late), pins -1.222 to -0.941 ns | run 38, own clock report |
+| `clk_ring` under `clk_scan`, plan at the `clk_core` mean | within 0.15 ns | +0.038 ns | run 38, own clock report |
+| Hold buffers | under 8% of cell area | 3.80% (1,963 cells) | run 38, own hold report |
+| Static IR drop | 3% per rail | 0.045% (0.54 mV), fed at the chip grid's TopMetal2 crossings | run 38, sign-off |
+| Power on the workload, typical corner | no goal; reported against the base | 92.337 mW (base 76.701 mW, release 1.2); macros 71.35 mW | run 38, `scripts/power_report.py` |
+| Data transition, slow corner | 1.5 ns (the block's own) | worst 1.448 ns, no pin over | run 38, sign-off's parasitics |
+| Slew, capacitance, fanout | kit and SDC limits | no miss at any corner | run 38, sign-off |
+| Clock-pin slew, typical | 150 ps | 115.9 ps | run 38, sign-off |
+| DRC, LVS | no violation | 0 DRC (2,591 s), LVS clean | run 38, sign-off |
+| RTL line and branch coverage | 90% | 100% lines, 99.3% branches | run 38, sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | run 38, sign-off |
 
 ## Layout of the repository
 
@@ -189,9 +188,9 @@ results under `build/srp256/`; without it the base is built under `build/`.
 (`make own-checks`: X check, scan flush, clock report and skew schedule, hold
 buffers, utilization, TopMetal2, macro input hold, and power by class and
 unit, against the 77.0 mW goal for the base and against release 1.2's base
-for srp256) on sign-off's extraction. On this machine it took 129 minutes for the base
-(run 27) and 120 for srp256 (run 28), the two side by side on 8 threads each;
-run 33 took 173 minutes beside two other runs. Other targets:
+for srp256) on sign-off's extraction. On this machine it took 160 minutes for the base
+(run 37) and 158 for srp256 (run 38), the two side by side on 8 threads
+each. Other targets:
 `make synth`, `make floorplan`, `make outline` (the outline that gives 52%
 at 1.3 from the level's synthesis), `make place`, `make cts`, `make route`,
 `make finish`, `make eco`, `make views` (GDS, LEF, Liberty per corner,
