@@ -146,7 +146,9 @@ Sign-off verdicts
           ``make signoff``                 final database the same as run 33's
    ====== ================================ ================================================================
 
-CI_LINE
+``.ci/run`` in a fresh clone of commit f1317df with an empty HOME passed all
+eight steps in 26 minutes, at the lowest priority beside the release checks
+and views of runs 37 and 38.
 
 Open items
 ==========

@@ -177,9 +177,9 @@ illegal macro, an unconnected supply or a port buffer away from its pin), every
 project check on its bad inputs (`make check-cases` and `make own-checks-cases`),
 and `signoff run --early` on the placed database. For srp256 it runs the same
 function checks, the flow through global placement with its checks, and the
-early sign-off. `.ci/run` in a fresh clone of commit 776d85d with an empty
-HOME passed all eight steps in 25 minutes, run at the lowest priority beside
-two 8-thread sign-off runs.
+early sign-off. `.ci/run` in a fresh clone of commit f1317df with an empty
+HOME passed all eight steps in 26 minutes, run at the lowest priority beside
+the release checks and views of runs 37 and 38.
 
 Every target takes the level: `LEVEL=srp256` selects the derivative, with its
 results under `build/srp256/`; without it the base is built under `build/`.
